@@ -1,0 +1,261 @@
+Trevally-BLR interface specification
+====================================
+
+This is what the TCON, the dimming controller, the host and a tester see of Trevally-BLR.
+``blr_core`` has the same signal ports as ``blr_chip``, so everything here holds at both levels.
+The arithmetic and the timeline behind the ports are in the design plan (``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - function
+   * - ``tcon_clk``
+     - in
+     -
+     - core clock, 100 MHz; scan clock, 25 MHz, in shift
+   * - ``tcon_line_start``
+     - in
+     - ``tcon_clk``
+     - a rising edge begins the next line
+   * - ``tcon_frame_start``
+     - in
+     - ``tcon_clk``
+     - a rising edge begins line 0
+   * - ``lum_clk``
+     - out
+     -
+     - forwarded core clock
+   * - ``lum_valid``
+     - out
+     - ``lum_clk``
+     - high while ``lum_data`` carries a pixel pair
+   * - ``lum_data[19:0]``
+     - out
+     - ``lum_clk``
+     - pixel 2t in bits 9:0, pixel 2t + 1 in bits 19:10; bit i is the output of scan chain i in shift
+   * - ``zone_clk``
+     - in
+     -
+     - zone port clock, 50 MHz, forwarded by the dimming controller
+   * - ``zone_valid``
+     - in
+     - ``zone_clk``
+     - ``zone_data`` holds a byte
+   * - ``zone_data[7:0]``
+     - in
+     - ``zone_clk``
+     - level bytes; bit i is the input of scan chain i in shift
+   * - ``spi_sclk``
+     - in
+     -
+     - SPI clock, 10 MHz at most, runs only during a transfer
+   * - ``spi_cs_n``
+     - in
+     - ``spi_sclk``
+     - chip select, low for a transfer
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - data from the host
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - data to the host, driven at all times, 0 outside read data
+   * - ``rst_n``
+     - in
+     -
+     - reset, low active, asynchronous assertion
+   * - ``test_mode``
+     - in
+     -
+     - 0 in use; 1 selects ``tcon_clk`` for every domain and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     -
+     - 0 in use; 1 shifts the scan chains
+
+In use ``test_mode`` and ``scan_en`` are held at 0.
+
+Zone port
+---------
+
+A byte is taken on each rising edge of ``zone_clk`` with ``zone_valid`` high.
+The 1,920 levels of a field go in raster order (level n is row n div 64, column n mod 64), two levels in three bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bits 7:4
+     - bits 3:0
+   * - 3m
+     - level 2m, bits 11:8
+     - level 2m, bits 7:4
+   * - 3m + 1
+     - level 2m, bits 3:0
+     - level 2m + 1, bits 11:8
+   * - 3m + 2
+     - level 2m + 1, bits 7:4
+     - level 2m + 1, bits 3:0
+
+Bytes are taken only during the vertical blank (lines 1080 to 1110, and after a reset until the first frame start) while the engine is idle.
+The byte phase and level count restart at each frame start and each start of line 1080.
+The 2,880th byte completes the field and starts the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - bytes during active lines or while the engine runs
+     - dropped, ``BYTES_REFUSED`` set
+   * - bytes after the 2,880th of one blank
+     - dropped, ``BYTES_EXCESS`` set
+   * - restart with 1 to 1,919 levels written
+     - partial field discarded, ``FIELD_SHORT`` set; the field buffer keeps the last complete field
+   * - a byte within 8 core cycles of a restart
+     - counted before or after it, either way
+
+A partial level pair (one or two bytes of three) left at a restart is discarded with the rest.
+
+Luminance port
+--------------
+
+``lum_clk`` is the core clock, forwarded.
+``lum_valid`` and ``lum_data`` change after a rising edge of ``lum_clk`` and are taken by the TCON on the next rising edge.
+
+A rising edge of ``tcon_frame_start`` begins line 0, whether or not ``tcon_line_start`` rises in the same cycle.
+A rising edge of ``tcon_line_start`` alone begins the next line.
+Either input must be low for at least one cycle between edges.
+If the input register takes a line start at clock edge N, the first word of that line is in the output register after edge N + 7, and ``lum_valid`` stays high for 960 consecutive cycles, words t = 0 to 959 in order.
+Lines 1080 and above give no words.
+A new line start before word 959 ends the current line.
+Outside these words ``lum_valid`` is 0 and ``lum_data`` is 0.
+
+The words of a line are as the design plan gives them when the line before it started at least 1,100 cycles earlier and the field was complete at least 64 cycles before line 0 began.
+A shorter line gives the right number of words with values that are not specified.
+
+SPI
+---
+
+The host uses SPI mode 0: ``spi_mosi`` is taken on the rising edge of ``spi_sclk``, and ``spi_miso`` changes on the falling edge.
+A transfer is framed by ``spi_cs_n`` low and sends the most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - host sends
+     - chip returns
+   * - write
+     - command 0x02, address (16 bits), data (32 bits)
+     - nothing
+   * - read
+     - command 0x03, address (16 bits), 8 dummy bits, 32 further bits
+     - data (32 bits) during the last 32 bits
+
+A write takes effect after its 56th bit, so ``spi_cs_n`` may rise right after that bit.
+A read takes the register value a few core cycles after the 24th bit and returns it on ``spi_miso``, bit 31 first, ready for the 33rd rising edge.
+Reads have no side effects.
+Any other command, and any transfer that ends early, does nothing.
+Bits after the 56th of a write or the 64th of a read are ignored.
+``spi_cs_n`` must be high for at least 50 ns between transfers and must fall at least 50 ns before the first rising edge of ``spi_sclk``.
+With ``tcon_clk`` running, the chip completes each access within 16 core cycles, well inside the dummy byte of a read (80 core cycles) and the shortest gap between transfers.
+
+Registers
+---------
+
+Addresses count 32-bit words.
+Unlisted addresses read 0 and ignore writes.
+Every register is cleared by ``rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x424C5201
+   * - 0x0001
+     - ``CONTROL``
+     - read, write
+     - bit 0 ``ZONE_RESET``, bit 1 ``ENGINE_RESET``; other bits read 0
+   * - 0x0002
+     - ``STATUS``
+     - read, write 1 to clear bits 3:0
+     - bit 0 ``FIELD_SHORT``, bit 1 ``BYTES_EXCESS``, bit 2 ``BYTES_REFUSED``, bit 3 ``FIELD_LATE``, bit 8 ``ENGINE_BUSY``, bit 9 ``LINE_ACTIVE``
+   * - 0x0003
+     - ``FIELD_COUNT``
+     - read
+     - bits 15:0, fields completed since reset, wrapping
+   * - 0x0004
+     - ``FIELD_CYCLES``
+     - read
+     - bits 16:0, core cycles from the first level written to the completion of the last field, saturating at 131,071
+   * - 0x0005
+     - ``LEVEL_COUNT``
+     - read
+     - bits 10:0, levels written since the last restart
+   * - 0x0006
+     - ``LINE``
+     - read
+     - bits 10:0, the current line number
+   * - 0x0100 to 0x01FF
+     - ``TAP``
+     - read, write
+     - tap memory words 0 to 255
+
+``FIELD_LATE`` is set by a frame start that comes while the engine runs.
+Bits 0 to 3 of ``STATUS`` stay set until written with 1; if a flag's event comes in the same cycle as its clear, the flag stays set.
+``CONTROL.ZONE_RESET`` and ``CONTROL.ENGINE_RESET`` hold their parts in reset while they are 1.
+
+Tap memory
+----------
+
+Each word holds two 16-bit taps, the even one in bits 15:0.
+The tap memory is not cleared by any reset, so the host loads every tap after power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - taps
+     - word
+   * - h[k], k = 0 to 24
+     - k div 2
+   * - v[k], k = 0 to 24
+     - 16 + k div 2
+   * - R[g][dy][dx], g = 0 to 7, dy and dx = -3 to 3, i = 7 (dy + 3) + dx + 3
+     - 32 + 25 g + i div 2, with i even in bits 15:0
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - SPI access and engine read on the tap memory
+     - the engine reads on alternate cycles, so the SPI access waits at most one cycle; a field computed while taps change uses the old or the new value of each tap word
+   * - engine write and upsampler read on the field buffer
+     - the upsampler reads first and the engine write waits; each field word is written once, with its final value
+   * - level write and engine read on the zone banks
+     - cannot meet, because bytes are refused while the engine runs
+   * - frame start while the engine runs
+     - the field goes on; each field word reads its old value until the engine writes it; ``FIELD_LATE`` is set
+   * - SPI write to ``CONTROL`` or ``STATUS`` during traffic
+     - takes effect within 16 core cycles of the 56th bit; a soft reset bit stops its part within 3 further cycles
+   * - soft reset during a transfer on its port
+     - the transfer is lost from the reset on; nothing is taken while the bit is 1; the first byte or line start after release is taken normally
+   * - ``rst_n`` low during an SPI transfer
+     - the transfer is lost; the next transfer after release works
