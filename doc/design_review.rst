@@ -1,0 +1,88 @@
+Trevally-BLR design review
+==========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it.
+R1 to R11 come from the first round, on ordinary operation, on limits, errors and mode changes, and on budgets.
+R12 to R14 come from a second round on the plan, in which nothing was run.
+Every finding below was fixed in the plan, and the last column names the test or run that covers it.
+The bench runs are ``+test=NAME`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - In scan shift, soft reset bits, reset synchronizer stages and ``spi_cs_n`` high clear flops asynchronously, so chains through them lose data.
+     - ``test_mode`` bypasses every reset synchronizer and masks the soft bits and ``spi_cs_n``, so every reset follows ``rst_n``, which the tester holds high. The bypass is listed as a shift-only crossing.
+     - scan shift simulation through every chain with all-0, all-1 and alternating patterns (not yet written)
+   * - R2
+     - high
+     - An SPI frame reset released through a synchronizer on ``spi_sclk``, which runs only during transfers, loses the first command bits, and a ``spi_cs_n`` reset could clear a command the core has not yet taken.
+     - SPI flops are cleared directly by ``spi_cs_n`` high or ``rst_n`` low and released by recovery against ``spi_clk``. Command, address and data are held in the bridge outside the frame reset. Read data is taken on an acknowledge synchronized in the SPI domain during the dummy byte.
+     - bench ``spi``: minimum ``spi_cs_n`` to first edge, back-to-back transfers, a transfer right after ``rst_n`` ends, ``spi_cs_n`` rising right after the last bit; sign-off recovery and removal on ``spi_clk``
+   * - R3
+     - high
+     - A short or long burst, a reset mid-burst or one stray byte leaves the level count misaligned in every later frame, and a misaligned engine start lets zone bank writes meet engine reads.
+     - Byte phase and level count restart at every frame start. Short fields are discarded, excess bytes and bytes during an engine run are dropped, each with a flag. The zone writer is under the zone soft reset.
+     - bench ``zone_rules``: short burst, long burst, ``rst_n`` and zone soft reset mid-burst, a stray byte, each followed by a correct field and the flag read over SPI
+   * - R4
+     - high
+     - Levels that end late in the blank let the vertical pass overwrite the single field buffer, and the residual pass corrects it only about ten lines into the next frame, so those lines show vertical-only values and line 0 misses its latency.
+     - The vertical and residual passes are fused tile by tile in the same accumulators, so each field word is written once and final. Line 0 is prepared from line timing.
+     - bench ``late_field``: a level transfer ending in line 1110, lines of the next frame checked against the model, line 0 latency measured
+   * - R5
+     - medium
+     - One lit zone on black gives a small negative cubic value beside it, which wraps from -1 to 1023, a bright stripe.
+     - Column values keep signed headroom, and pixels are clamped to 0 to 1023 after rounding.
+     - bench ``filters`` with the cases ``single_zone`` (every vertical phase, every horizontal phase) and ``step``
+   * - R6
+     - medium
+     - With engine priority and a tap read every cycle, SPI tap writes wait for the whole run and later writes overwrite the held word, so taps are lost.
+     - The engine reads one tap word for two taps and leaves every other cycle free. The worst SPI wait is stated.
+     - bench ``taps_during_engine``: a full tap load overlapping an engine run, every tap read back, and the next field checked with the new taps
+   * - R7
+     - medium
+     - A two-word window in the residual pass needs two new words in one cycle between tap rows, so the pass stalls or reads wrong operands.
+     - The dx order in each tap row is -2, -3, -1, 0, 1, 2, 3.
+     - bench ``filters`` with the case ``random_taps``, bit-exact against the model, and ``FIGURE field_cycles`` against 256 x 99 step cycles
+   * - R8
+     - medium
+     - An uncentred vertical formula moves the field by 12 rows, and the horizontal and residual offsets were unwritten.
+     - Centred and clamped formulas for all three passes. Clamped rows share one bank read, and rows 30 and 31 are never read.
+     - bench ``filters`` with the cases ``impulse_h``, ``impulse_v``, ``impulse_r`` and ``edges``
+   * - R9
+     - high
+     - The luminance pads rise more slowly than they fall, so with a shared tree and 5% OCV hold against ``lum_clk`` at the pins fails at both corners, which only flat chip timing shows.
+     - ``lum_clk`` comes from a tree branch about 0.7 ns ahead of the output registers, so data lags the clock by at least 0.5 ns at the pins.
+     - flat timing of the assembled chip, setup and hold on ``lum_*`` at both corners (not yet run)
+   * - R10
+     - high
+     - With minimum input delay 0 and about 1.45 ns of insertion at fast, the line and frame start inputs miss hold by about 1.4 ns and the zone port by 0.3 ns, which block budgets counted from the mean arrival would hide.
+     - Block port budgets are derived from the chip and timed against the clock pin with the pads' delays, so the block repairs hold at its inputs.
+     - ``blr_core`` sign-off with those budgets, and flat timing of the assembled chip at fast (not yet run)
+   * - R11
+     - medium
+     - Twelve luminance pads and their supplies fill the east edge to its north end, far from the output registers.
+     - 15 TCON signals and IOVSS on the south edge, 10 luminance pads with IOVDD and IOVSS in the southern 12 east slots, the psum stack 40 um from the east edge.
+     - pin side check of the placed block in CI, and flat timing of the luminance outputs (not yet run)
+   * - R12
+     - high
+     - Frame start arrives with 1,000 of 2,880 bytes in. The other 1,880 arrive during active lines, are stored as the start of a new field, and the next complete burst then scrambles the field.
+     - Bytes are taken only in the blank while the engine is idle, and the byte phase and level count also restart at the start of line 1080.
+     - bench ``zone_rules``: that exact sequence, followed by a complete burst whose field is checked line by line
+   * - R13
+     - medium
+     - The first four column values of line 0 are formed after line 1079, before the engine writes the new field, so line 0 starts with columns of the old field.
+     - The line-0 columns are formed again whenever the engine completes a field.
+     - bench ``late_field``: field A shown, field B completing in line 1110, line 0 checked against field B
+   * - R14
+     - medium
+     - One IOVDD pad serves 22 fast outputs on the south and east edges, so a simultaneous transition of most outputs can dip the I/O supply by several hundred millivolts through one bond wire.
+     - Two IOVDD and two IOVSS pads move from the west edge into the east edge among the luminance pads, and the east edge's two VDD and two VSS pads move to the west edge, so the 22 outputs have three IOVDD and four IOVSS pads beside them. Group sizes and signal positions are unchanged.
+     - pad list and a simultaneous-switching estimate with package inductance (neither written yet)
