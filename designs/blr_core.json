@@ -24,27 +24,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "tcon_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "zone_clk", "period_ns": 20, "target_ns": 20},
-    {"port": "spi_sclk", "period_ns": 100, "target_ns": 100}
+    {
+      "port": "tcon_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "zone_clk",
+      "period_ns": 20,
+      "target_ns": 20
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100,
+      "target_ns": 100
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "spi_cs_n", "active": "high", "sync": false}
+    {
+      "port": "spi_cs_n",
+      "active": "high",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "blr_tb",
-    "files": ["tb/blr_tb.sv"],
+    "files": [
+      "tb/blr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=spi",
+      "+test=zone_rules",
+      "+test=late_field",
+      "+test=filters_a",
+      "+test=filters_b",
+      "+test=taps_during_engine",
+      "+test=resets +seed=1",
+      "+test=lines +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/blr_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/blr_core/config.mk", "sdc": ["constraints/blr_core_func.sdc"]},
-  "goal": {"figure": "bench_field_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/blr_core/config.mk",
+    "sdc": [
+      "constraints/blr_core_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_field_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -3,7 +3,7 @@ Trevally-BLR interface specification
 
 This is what the TCON, the dimming controller, the host and a tester see of Trevally-BLR.
 ``blr_core`` has the same signal ports as ``blr_chip``, so everything here holds at both levels.
-The arithmetic and the timeline behind the ports are in the design plan (``doc/plan.rst``).
+The arithmetic and the timeline behind the ports are in the Trevally-BLR design plan.
 
 Ports
 -----
@@ -115,7 +115,7 @@ The 2,880th byte completes the field and starts the engine.
      - outcome
    * - bytes during active lines or while the engine runs
      - dropped, ``BYTES_REFUSED`` set
-   * - bytes after the 2,880th of one blank
+   * - bytes after the 2,880th of one blank, also while the engine runs
      - dropped, ``BYTES_EXCESS`` set
    * - restart with 1 to 1,919 levels written
      - partial field discarded, ``FIELD_SHORT`` set; the field buffer keeps the last complete field
@@ -123,6 +123,7 @@ The 2,880th byte completes the field and starts the engine.
      - counted before or after it, either way
 
 A partial level pair (one or two bytes of three) left at a restart is discarded with the rest.
+Levels are written in pairs, so ``LEVEL_COUNT`` is even, and a restart after one or two stray bytes finds no level written and sets no flag.
 
 Luminance port
 --------------
@@ -133,9 +134,10 @@ Luminance port
 A rising edge of ``tcon_frame_start`` begins line 0, whether or not ``tcon_line_start`` rises in the same cycle.
 A rising edge of ``tcon_line_start`` alone begins the next line.
 Either input must be low for at least one cycle between edges.
+An input that is already high when a reset ends counts as a rising edge in the first cycle after it.
 If the input register takes a line start at clock edge N, the first word of that line is in the output register after edge N + 7, and ``lum_valid`` stays high for 960 consecutive cycles, words t = 0 to 959 in order.
 Lines 1080 and above give no words.
-A new line start before word 959 ends the current line.
+A new line start taken at edge N' before word 959 ends the current line, whose last word can be in the output register after edge N' + 1, and the new line's first word follows after edge N' + 7.
 Outside these words ``lum_valid`` is 0 and ``lum_data`` is 0.
 
 The words of a line are as the design plan gives them when the line before it started at least 1,100 cycles earlier and the field was complete at least 64 cycles before line 0 began.
@@ -173,7 +175,8 @@ Registers
 
 Addresses count 32-bit words.
 Unlisted addresses read 0 and ignore writes.
-Every register is cleared by ``rst_n`` alone.
+``CONTROL``, ``STATUS``, ``FIELD_COUNT`` and ``FIELD_CYCLES`` are cleared by ``rst_n`` alone.
+``LEVEL_COUNT`` and ``LINE`` show live counters, which the zone and engine soft resets clear to 0 and 1080.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +204,7 @@ Every register is cleared by ``rst_n`` alone.
    * - 0x0004
      - ``FIELD_CYCLES``
      - read
-     - bits 16:0, core cycles from the first level written to the completion of the last field, saturating at 131,071
+     - bits 16:0, core cycles from the first level pair taken to the completion of the last field, saturating at 131,071
    * - 0x0005
      - ``LEVEL_COUNT``
      - read
@@ -254,7 +257,7 @@ Shared resources
    * - frame start while the engine runs
      - the field goes on; each field word reads its old value until the engine writes it; ``FIELD_LATE`` is set
    * - SPI write to ``CONTROL`` or ``STATUS`` during traffic
-     - takes effect within 16 core cycles of the 56th bit; a soft reset bit stops its part within 3 further cycles
+     - takes effect within 16 core cycles of the 56th bit; a soft reset bit stops its part within 3 further cycles, and after the bit is cleared its part takes a line start from 20 core cycles and a byte from 20 core cycles plus 3 zone clock cycles
    * - soft reset during a transfer on its port
      - the transfer is lost from the reset on; nothing is taken while the bit is 1; the first byte or line start after release is taken normally
    * - ``rst_n`` low during an SPI transfer

@@ -1,0 +1,53 @@
+# CLOCKS
+# Shift runs every flop on tcon_clk, which the clock muxes also route to the zone and SPI domains.
+create_clock -name scan_clk -period 40 [get_ports tcon_clk]
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# Shift selects tcon_clk in the clock muxes, bypasses the reset synchronizers and opens the clock gates.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# BOARD
+set_max_fanout 8 [current_design]
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# The output pads drive the 10 pF board load with slews up to 3.8 ns at slow, which their tables cover. The chip has
+# no logic of its own, and the core keeps its tighter limit inside.
+set_max_transition 4.0 [current_design]
+
+# SCAN CHAINS
+# Chain i enters on zone_data[i] and leaves on lum_data[i]. The tester drives every input 10 ns after the rising
+# edge of tcon_clk and strobes every output 10 ns before the next one, a quarter of the period each.
+set tester_inputs [get_ports {tcon_line_start tcon_frame_start zone_valid zone_data[*] spi_cs_n spi_mosi}]
+set_input_delay -clock scan_clk -max 10 $tester_inputs
+set_input_delay -clock scan_clk -min 0 $tester_inputs
+
+set tester_outputs [get_ports {lum_valid lum_data[*] spi_miso}]
+set_output_delay -clock scan_clk -max 10 $tester_outputs
+set_output_delay -clock scan_clk -min 0 $tester_outputs
+
+# lum_clk carries scan_clk itself in shift. The tester ignores it, so it only has to settle within the period.
+set_output_delay -clock scan_clk 0 [get_ports lum_clk]
+
+# RESET
+# The input delay only anchors rst_n to a clock for check_setup. Its paths are bounded below.
+set_input_delay -clock scan_clk 0 [get_ports rst_n]
+
+# rst_n reaches every flop directly in shift, and the tester holds it high throughout, so its paths keep a bound
+# for recovery and no hold or removal check.
+set_max_delay 10 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,52 @@
+include = "signoff/blr_chip.limits.toml"
+design = "designs/blr_chip.json"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/blr_chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/blr_chip_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops replace every flop of the block after synthesis and are stitched into eight chains from zone_data to the lum_data output registers"
+
+[[timing.port]]
+name = ["zone_data*", "zone_valid", "tcon_line_start", "tcon_frame_start", "spi_mosi", "spi_cs_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["lum_data*", "lum_valid", "spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "lum_clk"
+modes = ["shift"]
+output_ns = [0.0, 0.0]
+
+[[timing.macro_pin]]
+name = ["u_pad_lum_clk/pad", "u_pad_lum_valid/pad", "u_pad_lum_data_*/pad", "u_pad_spi_miso/pad"]
+reason = "the board's 10 pF lies above the output pad's 2.1 pF Liberty limit and inside its delay tables, which reach 15 pF"
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
