@@ -45,6 +45,7 @@ module blr_field_writer #(
   logic [4:0]                   read_base;
   logic [4:0]                   read_zone_row;
   logic                         read_last;
+  logic [ROWS-1:0][5:0]         psum_row;
 
   // SHIFT AND SATURATE
   // The lanes start from the rounding half, so the shift alone completes rs(a, 12). Field
@@ -122,17 +123,23 @@ module blr_field_writer #(
   end
 
   // PARTIAL-SUM WRITE
+  // Each row goes to bank zone_row mod 4. The bank is matched against constants, because a
+  // part-select with a variable index on the left was read differently by Yosys and Verilator.
+  for (genvar i = 0; i < ROWS; i++) begin : g_psum_row
+    assign psum_row[i] = 6'(ROWS) * 6'(buffer_row[0]) + 6'(i);
+  end
+
   always_comb begin
     ps_wr_en   = '0;
     ps_wr_addr = '0;
     ps_wdata   = '0;
     for (int i = 0; i < ROWS; i++) begin
-      logic [5:0] zone_row;
-      zone_row = 6'(ROWS) * 6'(buffer_row[0]) + 6'(i);
-      if (zone_row < 6'd30) begin
-        ps_wr_en[zone_row[1:0]]               = psum_pending;
-        ps_wr_addr[8*zone_row[1:0] +: 8]      = {zone_row[4:2], buffer_col[0]};
-        ps_wdata[32*zone_row[1:0] +: 32]      = g_buffer[0].data[32*i +: 32];
+      for (int b = 0; b < 4; b++) begin
+        if (psum_row[i] < 6'd30 && psum_row[i][1:0] == 2'(b)) begin
+          ps_wr_en[b]          = psum_pending;
+          ps_wr_addr[8*b +: 8] = {psum_row[i][4:2], buffer_col[0]};
+          ps_wdata[32*b +: 32] = g_buffer[0].data[32*i +: 32];
+        end
       end
     end
   end

@@ -1,0 +1,123 @@
+# PATHS AND SETTINGS
+FLOW_HOME    ?= /opt/orfs/flow
+DESIGN       ?= blr_core
+BUILD_DIR    ?= $(CURDIR)/build
+NUM_CORES    ?= 8
+FLOW_VARIANT ?= base
+PLATFORM     := ihp-sg13g2
+
+DESIGN_CONFIG := $(CURDIR)/flow/$(DESIGN)/config.mk
+FLOW_WORK     := $(abspath $(BUILD_DIR))/$(DESIGN)
+FLOW_RESULTS   = $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+FLOW_LOGS      = $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+
+# Extra ORFS settings for one run, for example FLOW_ARGS="PLACE_DENSITY=0.55".
+FLOW_ARGS ?=
+FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+
+# Database that the checks and reports read, from the results folder
+CHECK_ODB  ?= 3_3_place_gp.odb
+REPORT_ODB ?= $(CHECK_ODB)
+
+# Runs a Tcl script in OpenROAD with the flow's settings. The check fails unless
+# its log closes with a summary line that counts no failure, so a crash fails too.
+define run_check
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) CHECK_ODB=$(CHECK_ODB) $(3)
+	@grep -E '^$(firstword $(subst _, ,$(2)))_[a-z]+: [0-9]+ passed, 0 failed$$' $(FLOW_LOGS)/$(2).log
+endef
+
+# FLOW STAGES
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-clean
+flow-synth:
+	$(FLOW) synth
+
+flow-floorplan:
+	$(FLOW) floorplan
+
+flow-place-gp:
+	$(FLOW) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-place:
+	$(FLOW) place
+
+# Any other ORFS target, for example "make orfs-cts" or "make orfs-gui_3_place"
+orfs-%:
+	$(FLOW) $*
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT) \
+	  $(FLOW_WORK)/logs/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT) \
+	  $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT) \
+	  $(FLOW_WORK)/objects/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+
+# PLACEMENT CHECKS
+.PHONY: ci-place check-place check-floorplan cell-report place-report
+ci-place: flow-place-gp
+	$(MAKE) --no-print-directory check-place check-floorplan
+
+check-place:
+	$(call run_check,flow/$(DESIGN)/check_place.tcl,check_place_func,CHECK_MODE=func)
+	$(call run_check,flow/$(DESIGN)/check_place.tcl,check_place_shift,CHECK_MODE=shift)
+
+check-floorplan:
+	$(call run_check,scripts/check_floorplan.tcl,check_floorplan)
+
+cell-report:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/cell_count.tcl RUN_LOG_NAME_STEM=cell_count \
+	  CHECK_ODB=$(CHECK_ODB)
+
+place-report:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/place_report.tcl RUN_LOG_NAME_STEM=place_report \
+	  REPORT_ODB=$(REPORT_ODB)
+
+# MODEL AND CASES
+.PHONY: model-test cases
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+# SIGN-OFF
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT  := build/signoff
+CHIP_NETLIST := build/blr_chip/blr_chip_early.v
+PLACED_ODB    = $(FLOW_RESULTS)/3_3_place_gp.odb
+IO_LIB       := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+STD_LIB      := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS    := $(foreach size,256x32 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+.PHONY: function-core function-chip early-core early-chip
+function-core:
+	signoff run signoff/blr_core.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_blr_core
+
+function-chip:
+	signoff run signoff/blr_chip.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_blr_chip
+
+early-core:
+	signoff run signoff/blr_core.toml --early $(PLACED_ODB) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_blr_core
+
+# The chip is read as its pad ring around the block's synthesized netlist.
+$(CHIP_NETLIST): rtl/blr_chip.sv $(FLOW_RESULTS)/1_2_yosys.v
+	mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -lib $(IO_LIB); read_liberty -lib $(STD_LIB); $(foreach lib,$(SRAM_LIBS),read_liberty -lib $(lib);) \
+	  read_verilog $(FLOW_RESULTS)/1_2_yosys.v; read_verilog -sv rtl/blr_chip.sv; \
+	  hierarchy -check -top blr_chip; write_verilog -noattr $@"
+
+early-chip: $(CHIP_NETLIST)
+	signoff run signoff/blr_chip.toml --early $(CHIP_NETLIST) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early_blr_chip
+
+# CI
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS := model-test function-core function-chip ci-place early-core early-chip
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

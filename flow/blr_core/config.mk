@@ -1,0 +1,72 @@
+export PLATFORM      = ihp-sg13g2
+export DESIGN_NAME   = blr_core
+export BLOCK_DIR    := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+export PROJECT_DIR  := $(abspath $(BLOCK_DIR)/../..)
+
+# DESIGN
+export VERILOG_FILES      = $(filter-out %/blr_chip.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export FUNC_SDC_FILE      = $(PROJECT_DIR)/constraints/blr_core_func.sdc
+export SHIFT_SDC_FILE     = $(PROJECT_DIR)/constraints/blr_core_shift.sdc
+export SDC_FILE           = $(BLOCK_DIR)/flow.sdc
+
+# SRAM MACROS
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS  = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS       = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# CORNERS
+# Setup is closed at slow and hold at fast, so both are loaded in every stage.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# Fixed thread count, so that a rerun repeats a run exactly.
+export NUM_CORES = 8
+
+# SYNTHESIS
+# The default ABC script maps IHP logic slower than the area script does.
+export ABC_AREA                = 1
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export REMOVE_ABC_BUFFERS      = 1
+
+# The platform looks for the period in SDC_FILE, which only sources the constraints.
+export ABC_CLOCK_PERIOD_IN_PS  = 10000
+
+# FLOORPLAN
+# 397 rows of 3.78 um by 3125 sites of 0.48 um. Rows start on a multiple of the row
+# height from the die origin, and the core edges lie on the track grids.
+export DIE_AREA            = 0 0 1520.16 1523.34
+export CORE_AREA           = 10.08 11.34 1510.08 1512.00
+export MAKE_TRACKS         = $(BLOCK_DIR)/make_tracks.tcl
+export FASTROUTE_TCL       = $(BLOCK_DIR)/routing_layers.tcl
+export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(BLOCK_DIR)/io_pins.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macro_place.tcl
+export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(BLOCK_DIR)/post_resize.tcl
+export SCAN_CHAINS           = 8
+
+# CLOCK TREE
+# Liberty limits every net to a fanout of 8, the clock nets too.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/routing_layers.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
