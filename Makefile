@@ -121,3 +121,6 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# PARTS OF THE FLOW BY LEVEL AND CHECK
+-include mk/*.mk

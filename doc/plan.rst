@@ -241,7 +241,9 @@ Resets
      - set for one SPI write, cleared by the next
 
 Assertion is asynchronous everywhere.
-A synchronizer releases its domain on the second rising edge of that domain's clock after the reset source ends, so the core domain accepts a line start or a level three core cycles after ``rst_n`` rises and the zone port accepts a byte three zone clock cycles after it.
+Assertion clears every flop, whether or not its clock runs, so a reset with the clocks stopped leaves the same state as one with them running.
+A synchronizer releases its domain on the second rising edge of that domain's clock after the reset source ends.
+Counting the first rising edge that comes at least 1 ns after ``rst_n`` rises as edge 1, the core takes a line start at ``tcon_clk`` edge 3 or later and never at edge 2 or before, and the zone port likewise takes a byte at ``zone_clk`` edge 3 or later and never before.
 The zone domain stays in reset while ``zone_clk`` is stopped.
 ``spi_sclk`` runs only during a transfer, so the SPI domain is released by the end of the frame reset itself, and the master must leave at least half an SPI period (50 ns) from ``spi_cs_n`` falling to the first rising edge of ``spi_sclk``.
 The command, address and data that the bridge holds are outside the frame reset, so ``spi_cs_n`` rising right after the last bit still completes a write.

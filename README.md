@@ -1,0 +1,65 @@
+# Trevally-BLR
+
+Trevally-BLR is a mini-LED backlight field reconstructor for a 1920x1080, 60 Hz monitor with a 64 x 30 zone backlight, on IHP SG13G2 at 100 MHz.
+In each vertical blank it takes the 1,920 zone levels from the dimming controller, spreads them into a 16-bit light field with a horizontal, a vertical and a regional residual filter pass on an eight-lane MAC array, and streams every pixel's backlight luminance to the timing controller, two 10-bit pixels a cycle.
+The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the QFN-64 pad ring.
+
+![blr_core after detailed placement](runs/blr_core_place.png)
+
+`blr_core` after detailed placement (run place 1): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks.
+
+**Status: not signed off.** The design has reached placement at full size. Clock tree, routing, the chip level and sign-off are open; `signoff/pending` lists every known miss.
+
+## Targets
+
+| target | requirement | measured | run |
+| --- | --- | --- | --- |
+| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup met after placement, worst +1.72 ns (ideal clocks) | place 1 |
+| hold | fast corner, 50 ps uncertainty | not repaired yet (-1.13 ns before the clock tree) | place 1 |
+| field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
+| line latency | at most 9 cycles | 7 cycles on every checked line | bench `test=workload`, `test=lines` |
+| clock insertion delay | at most 3.5 ns from the clock pad | not measured (no clock tree yet) | |
+| utilization | die sized for 53% at RTL freeze | 46.9% on a 1,500 um core, to be resized | place 1 |
+| static IR drop | at most 3% per rail (1% chip, 2% block) | not measured | |
+| package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads in the chip RTL: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS | `blr_chip` elaboration |
+| size | about 31,000 cells, lanes 6 to 10 | 30,648 cells at synthesis with 8 lanes | synth 1 |
+
+Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the self-checking top-level testbench and simulation models of the two kit cells that the RTL instantiates |
+| `model/` | the bit-exact reference model and the generator of the testbench cases |
+| `tests/cases/` | generated testbench cases |
+| `constraints/` | SDC by level and mode |
+| `flow/` | OpenROAD-flow-scripts configuration and hooks |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration by level, the locked limits and the pending list |
+| `doc/` | plan (specification), interface, floorplan, design review |
+| `runs/` | run table, run records and layout pictures |
+
+## Building and testing
+
+The test command is `bash .ci/run`, which runs `make ci`: the model's checks, the sign-off command's function checks on both levels (lock, design, bench, and mutants on `blr_core`), the `blr_core` flow through global placement with the placement and floorplan checks, and the early constraint runs of both levels.
+
+| target | does |
+| --- | --- |
+| `make model-test`, `make cases` | model checks, regenerate `tests/cases/` |
+| `make function-core`, `make function-chip` | `signoff run --only` the function checks |
+| `make flow-synth`, `make flow-place`, `make ci-place` | the block flow to synthesis, to detailed placement, through global placement with checks |
+| `make early-core`, `make early-chip` | `signoff run --early` on the placed block and on the chip netlist |
+
+Tools needed: the `signoff` command (1.6d), OpenROAD-flow-scripts with the ihp-sg13g2 platform and OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+Only a SIGNOFF PASS from `signoff` counts as signed off.
+
+## Documents
+
+The documents in `doc/` are reStructuredText engineering notes:
+
+- Trevally-BLR design plan: the specification, with arithmetic, timeline, resets, clocks and unit interfaces
+- Trevally-BLR interface specification: ports, protocols, registers and the outcome where requests meet
+- blr_core floorplan and placement: floorplan, pins, power grid, utilization and scan of the block
+- Trevally-BLR design review: review findings and the test or run that covers each
