@@ -28,7 +28,8 @@ define run_check
 endef
 
 # FLOW STAGES
-.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-clean
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-cts flow-grt flow-route flow-final flow-abstract \
+  flow-clean
 flow-synth:
 	$(FLOW) synth
 
@@ -40,6 +41,32 @@ flow-place-gp:
 
 flow-place:
 	$(FLOW) place
+
+flow-cts:
+	$(FLOW) cts
+
+flow-grt:
+	$(FLOW) grt
+
+flow-route:
+	$(FLOW) route
+
+flow-final:
+	$(FLOW) finish
+
+# Timing views at each corner, every one written in a session that loads only
+# that corner, so that no view takes another corner's clock-to-output.
+VIEW_DIR     ?= $(FLOW_WORK)/views
+VIEW_CORNERS := slow typ fast
+
+flow-abstract: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(VIEW_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_DIR=$(VIEW_DIR) || exit 1; \
+	done
+	test -s $(VIEW_DIR)/$(DESIGN).lef
+	for corner in $(VIEW_CORNERS); do test -s $(VIEW_DIR)/$(DESIGN)_$$corner.lib || exit 1; done
 
 # Any other ORFS target, for example "make orfs-cts" or "make orfs-gui_3_place"
 orfs-%:
@@ -71,6 +98,16 @@ place-report:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/place_report.tcl RUN_LOG_NAME_STEM=place_report \
 	  REPORT_ODB=$(REPORT_ODB)
 
+# LAYOUT REPORTS
+# Timing and clock arrivals of one stage, one corner a session, for example
+# "make stage-report REPORT_ODB=4_cts.odb". REPORT_SPEF gives extracted wires.
+.PHONY: stage-report
+stage-report:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/stage_report.tcl RUN_LOG_NAME_STEM=stage_report_slow \
+	  REPORT_ODB=$(REPORT_ODB) CORNERS=slow
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/stage_report.tcl RUN_LOG_NAME_STEM=stage_report_fast \
+	  REPORT_ODB=$(REPORT_ODB) CORNERS=fast
+
 # MODEL AND CASES
 .PHONY: model-test cases
 model-test:
@@ -90,7 +127,7 @@ SRAM_LIBS    := $(foreach size,256x32 1024x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg
 
 .PHONY: function-core function-chip early-core early-chip
 function-core:
-	signoff run signoff/blr_core.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_blr_core
+	signoff run signoff/blr_core.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_blr_core
 
 function-chip:
 	signoff run signoff/blr_chip.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function_blr_chip
@@ -110,7 +147,12 @@ early-chip: $(CHIP_NETLIST)
 
 # CI
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-test function-core function-chip ci-place early-core early-chip
+CI_STEPS := model-test function-core function-chip ci-place early-core early-chip ci-scan check-xreset
+
+# Scan shift on the database that CI places, where the chains are already stitched
+.PHONY: ci-scan
+ci-scan:
+	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(PLACED_ODB)
 
 .PHONY: ci
 ci:

@@ -118,3 +118,18 @@ reason = "scan flops replace every flop after synthesis and are stitched into ei
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+[[coverage.exclude]]
+module = "blr_field_engine"
+text = ["default: begin"]
+reason = "the sequencer state register only ever holds one of the five encoded states, so no input leads to the three unused state codes"
+
+[[coverage.exclude]]
+module = "blr_hinterp"
+text = ["default: weights = '0;"]
+reason = "the pixel pair phase is loaded with 7 and wraps from 14 to 0, so phase 15 never occurs"
+
+[[coverage.exclude]]
+module = "blr_vinterp"
+text = ["default: taps = '0;"]
+reason = "the line phase is loaded with 18 and wraps from 35 to 0, and every job phase is a copy of it or of its successor, so phases 36 to 63 never occur"

@@ -155,6 +155,8 @@ module blr_tb;
   int          level_count_five = 3;      // LEVEL_COUNT after five bytes, measured once
   bit          traffic_stop = 1'b0;       // drivers drop what they were about to send
   bit          tcon_hold = 1'b0;          // line starts wait
+  bit          tcon_running = 1'b1;       // clocks stop in their low phase
+  bit          zone_running = 1'b1;
 
   // REPORTING
   // The process that fails runs on to its next wait before $finish takes effect, so only the
@@ -283,7 +285,7 @@ module blr_tb;
       engine_held = 1'b0;
       engine_free_edge = 0;
     end
-    if (rst_n && release_edges >= 3 && !engine_held) begin
+    if (rst_n && release_edges >= (test_mode ? 1 : 3) && !engine_held) begin
       if (tcon_frame_start && !frame_prev) take_start(1'b1);
       else if (tcon_line_start && !line_prev) take_start(1'b0);
     end
@@ -294,6 +296,7 @@ module blr_tb;
   always @(negedge rst_n) begin
     judging = 1'b1;
     reset_count = reset_count + 1;
+    release_edges = 0;
     start_first = start_total;
     model_line = ACTIVE_LINES;
     engine_held = 1'b0;
@@ -393,16 +396,50 @@ module blr_tb;
   endtask
 
   // RESETS
-  task automatic power_up();
+  task automatic stop_clocks();
+    tcon_running = 1'b0;
+    zone_running = 1'b0;
+    wait (!tcon_clk && !zone_clk);
+    #2.0;
+  endtask
+
+  task automatic start_clocks();
+    #2.0;
+    tcon_running = 1'b1;
+    zone_running = 1'b1;
+  endtask
+
+  // rst_n at its minimum length while tcon_clk, zone_clk and spi_sclk stand still
+  task automatic reset_stopped();
+    stop_clocks();
+    rst_n = 1'b0;
+    #40.0;
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    #20.0;
+    start_clocks();
+  endtask
+
+  task automatic power_up(input bit clocks_stopped = 1'b0);
     // Real edges on rst_n and on the SPI frame reset, so that every domain resets from any start state
+    if (clocks_stopped) stop_clocks();
     #1.0 spi_cs_n = 1'b0;
     #1.0 rst_n = 1'b0;
     #1.0 spi_cs_n = 1'b1;
-    repeat (6) @(posedge tcon_clk);
-    #(period_ns / 4.0);
+    if (clocks_stopped) begin
+      #39.0;                              // 40 ns low, the minimum
+    end else begin
+      repeat (6) @(posedge tcon_clk);
+      #(period_ns / 4.0);
+    end
     rst_n = 1'b1;
     reset_rise_cycle = cycle;
     for (int w = 0; w < TAP_WORDS; w++) tap_known[w] = 1'b0;
+    if (clocks_stopped) begin
+      #20.0;
+      start_clocks();
+      expect_quiet("first rst_n with the clocks stopped");
+    end
   endtask
 
   task automatic reset_pulse(input real low_ns);
@@ -410,6 +447,17 @@ module blr_tb;
     #(period_ns / 4.0);
     rst_n = 1'b0;
     #(low_ns);
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+  endtask
+
+  // rst_n rises 4 ns after a falling edge of zone_clk, which is at least 1 ns clear of every
+  // rising edge of both clocks, so the next rising edge of zone_clk is edge 1
+  task automatic reset_zone_aligned();
+    @(negedge zone_clk);
+    #4.0;
+    rst_n = 1'b0;
+    #40.0;
     rst_n = 1'b1;
     reset_rise_cycle = cycle;
   endtask
@@ -435,6 +483,17 @@ module blr_tb;
     tcon_frame_start = 1'b0;
     tcon_line_start = 1'b0;
     tcon_next_edge = target + length;
+  endtask
+
+  // One start pin high at the rising edge numbered edge_cycle alone
+  task automatic tcon_pulse(input bit frame, input int edge_cycle);
+    wait_until_cycle(edge_cycle - 1);
+    if (cycle != edge_cycle - 1) fail($sformatf("start pulse for edge %0d set up too late", edge_cycle));
+    tcon_frame_start = frame;
+    tcon_line_start = !frame;
+    @(negedge tcon_clk);
+    tcon_frame_start = 1'b0;
+    tcon_line_start = 1'b0;
   endtask
 
   // Holds the line starts and waits until one that was already on its way has gone out
@@ -686,6 +745,13 @@ module blr_tb;
     reg_expect(A_FIELD_CYCLES, 0, {what, ": FIELD_CYCLES"});
     reg_expect(A_LEVEL_COUNT, 0, {what, ": LEVEL_COUNT"});
     reg_expect(A_LINE, ACTIVE_LINES, {what, ": LINE"});
+  endtask
+
+  // Nothing may start by itself after a reset: no level, field, flag or line, and the
+  // monitor sees no word on the luminance port meanwhile.
+  task automatic expect_quiet(input string what);
+    wait_cycles(50);
+    expect_reset_values(what);
   endtask
 
   // WORKLOAD
@@ -977,7 +1043,7 @@ module blr_tb;
   task automatic test_zone_rules();
     load_case(WORKLOAD);
     load_case(FIELD_B);
-    power_up();
+    power_up(1'b1);
     load_taps(WORKLOAD);
 
     // short burst, then a full field in the next blank
@@ -1096,7 +1162,7 @@ module blr_tb;
     logic [31:0] value;
     load_case(WORKLOAD);
     load_case(FIELD_B);
-    power_up();
+    power_up(1'b1);
     load_taps(WORKLOAD);
     send_field(WORKLOAD);
     reg_read(A_FIELD_CYCLES, value);
@@ -1170,7 +1236,7 @@ module blr_tb;
   endtask
 
   task automatic test_filters(input int set);
-    power_up();
+    power_up(1'b1);
     if (set == 0) begin
       filter_case(IMPULSE_H);
       filter_case(IMPULSE_V);
@@ -1191,7 +1257,7 @@ module blr_tb;
     logic [31:0] value;
     load_case(WORKLOAD);
     load_case(RANDOM_TAPS);
-    power_up();
+    power_up(1'b1);
     load_taps(WORKLOAD);
 
     // new taps from the last byte on, every fourth word read back at once
@@ -1307,6 +1373,61 @@ module blr_tb;
     wait_cycles(20);
     reg_expect(A_LEVEL_COUNT, level_count_five, "five bytes from the third zone clock after rst_n");
     note("first SPI transfer and first zone byte after rst_n pass");
+
+    // zone port release: a byte at edge 2 alone is refused, bytes from edge 3 on count
+    reset_zone_aligned();
+    @(posedge zone_clk);
+    zone_byte(8'hE7);
+    zone_idle();
+    expect_five_bytes_aligned("byte at zone_clk edge 2 after rst_n");
+    reset_zone_aligned();
+    @(posedge zone_clk);
+    @(posedge zone_clk);
+    for (int i = 0; i < 6; i++) zone_byte(8'h61 + i[7:0]);
+    zone_idle();
+    wait_cycles(20);
+    reg_expect(A_LEVEL_COUNT, 4, "six bytes from zone_clk edge 3 after rst_n");
+
+    // core release: a start at edge 2 alone is refused
+    reset_pulse(40.0);
+    tcon_pulse(1'b1, reset_rise_cycle + 2);
+    wait_cycles(50);
+    reg_expect(A_LINE, ACTIVE_LINES, "LINE after a frame start at tcon_clk edge 2 after rst_n");
+    reset_pulse(40.0);
+    tcon_pulse(1'b0, reset_rise_cycle + 2);
+    wait_cycles(50);
+    reg_expect(A_LINE, ACTIVE_LINES, "LINE after a line start at tcon_clk edge 2 after rst_n");
+    note("release edges of the zone port and the core pass");
+
+    // rst_n with every clock stopped in the fused pass. Ten bytes past the field leave both
+    // FIFO pointers at 10, which sets every Gray bit in both synchronizers.
+    reset_pulse(40.0);
+    fields_done = 0;
+    wait_cycles(RESTART_GUARD);
+    send_levels(WORKLOAD, 0, FIELD_BYTES);
+    send_random_bytes(10);
+    wait_until_cycle(zone_first_cycle + 2 * FIELD_BYTES + 9000);
+    reg_expect(A_STATUS, S_EXCESS | S_BUSY, "STATUS in the fused pass", ~S_REFUSED);
+    reset_stopped();
+    expect_quiet("after rst_n with the clocks stopped");
+    send_field(FIELD_B);
+    tcon_next_edge = cycle + 2;
+    run_frame(FIELD_B, -1, 3, 1'b1);
+    reg_expect(A_STATUS, 0, "STATUS after the field past rst_n with the clocks stopped");
+
+    // the same in scan mode, where rst_n releases every domain at once
+    send_random_bytes(10);
+    wait_cycles(20);
+    reg_expect(A_LEVEL_COUNT, 6, "LEVEL_COUNT after ten bytes in the blank");
+    stop_clocks();
+    test_mode = 1'b1;
+    reset_stopped();
+    wait_cycles(50);
+    stop_clocks();
+    test_mode = 1'b0;
+    start_clocks();
+    expect_quiet("after rst_n in scan mode with the clocks stopped");
+    note("rst_n with the clocks stopped passes");
 
     // rst_n alone in mid traffic: burst, engine run, active line and a tap write
     reset_pulse(40.0);
@@ -1559,6 +1680,19 @@ module blr_tb;
     tcon_start(1'b0, 1'b1, 1200);
     if (latency_count < 150) fail($sformatf("latency measured on only %0d lines", latency_count));
     note($sformatf("line latency %0d cycles on %0d lines", latency_worst, latency_count));
+
+    // scan mode bypasses the reset synchronizers, so a frame start at edge 1 after rst_n counts
+    wait_cycles(FULL_LINE);
+    test_mode = 1'b1;
+    reset_pulse(40.0);
+    tcon_pulse(1'b1, reset_rise_cycle + 1);
+    if (last_start_edge() != reset_rise_cycle + 1) fail("bench did not take the frame start at edge 1 in scan mode");
+    wait_cycles(LINE_WORDS + 20);
+    test_mode = 1'b0;
+    reg_expect(A_LINE, 0, "LINE after a frame start at tcon_clk edge 1 after rst_n in scan mode");
+    reg_expect(A_STATUS, S_ACTIVE, "STATUS after line 0 in scan mode");
+    reset_pulse(40.0);
+    note("frame start at the first edge in scan mode passes");
   endtask
 
   // MAIN
@@ -1595,10 +1729,16 @@ module blr_tb;
     endcase
 
     fork
-      forever #(period_ns / 2.0) tcon_clk = ~tcon_clk;
+      forever begin
+        #(period_ns / 2.0);
+        if (tcon_running || tcon_clk) tcon_clk = ~tcon_clk;
+      end
       begin
         #3.0;
-        forever #10.0 zone_clk = ~zone_clk;
+        forever begin
+          #10.0;
+          if (zone_running || zone_clk) zone_clk = ~zone_clk;
+        end
       end
       begin
         #(watchdog_us * 1000.0);

@@ -1,0 +1,3 @@
+# NETLIST FROM THE PLACED DATABASE
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
