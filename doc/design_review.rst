@@ -20,7 +20,7 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - high
      - In scan shift, soft reset bits, reset synchronizer stages and ``spi_cs_n`` high clear flops asynchronously, so chains through them lose data.
      - ``test_mode`` bypasses every reset synchronizer and masks the soft bits and ``spi_cs_n``, so every reset follows ``rst_n``, which the tester holds high. The bypass is listed as a shift-only crossing.
-     - scan shift simulation through every chain with all-0, all-1 and alternating patterns (not yet written)
+     - scan shift simulation through all eight chains with all-0, all-1 and alternating patterns on the placed block (``make check-scan``, in CI)
    * - R2
      - high
      - An SPI frame reset released through a synchronizer on ``spi_sclk``, which runs only during transfers, loses the first command bits, and a ``spi_cs_n`` reset could clear a command the core has not yet taken.
