@@ -36,10 +36,10 @@ module blr_chip (
   wire        core_test_mode;
   wire        core_scan_en;
 
-  // SOUTH EDGE
-  sg13g2_IOPadIn u_pad_tcon_clk (
-    .pad (tcon_clk),
-    .p2c (core_tcon_clk)
+  // SOUTH EDGE, WEST TO EAST
+  sg13g2_IOPadIn u_pad_tcon_frame_start (
+    .pad (tcon_frame_start),
+    .p2c (core_tcon_frame_start)
   );
 
   sg13g2_IOPadIn u_pad_tcon_line_start (
@@ -47,9 +47,9 @@ module blr_chip (
     .p2c (core_tcon_line_start)
   );
 
-  sg13g2_IOPadIn u_pad_tcon_frame_start (
-    .pad (tcon_frame_start),
-    .p2c (core_tcon_frame_start)
+  sg13g2_IOPadIn u_pad_tcon_clk (
+    .pad (tcon_clk),
+    .p2c (core_tcon_clk)
   );
 
   sg13g2_IOPadOut16mA u_pad_lum_clk (
@@ -87,6 +87,9 @@ module blr_chip (
     .c2p (core_lum_data[4])
   );
 
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_iovss_0 ();
+
   sg13g2_IOPadOut16mA u_pad_lum_data_5 (
     .pad (lum_data[5]),
     .c2p (core_lum_data[5])
@@ -112,14 +115,14 @@ module blr_chip (
     .c2p (core_lum_data[9])
   );
 
-  (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_0 ();
-
-  // EAST EDGE
+  // EAST EDGE, SOUTH TO NORTH
   sg13g2_IOPadOut16mA u_pad_lum_data_10 (
     .pad (lum_data[10]),
     .c2p (core_lum_data[10])
   );
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_iovss_1 ();
 
   sg13g2_IOPadOut16mA u_pad_lum_data_11 (
     .pad (lum_data[11]),
@@ -131,6 +134,9 @@ module blr_chip (
     .c2p (core_lum_data[12])
   );
 
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_iovdd_0 ();
+
   sg13g2_IOPadOut16mA u_pad_lum_data_13 (
     .pad (lum_data[13]),
     .c2p (core_lum_data[13])
@@ -140,6 +146,9 @@ module blr_chip (
     .pad (lum_data[14]),
     .c2p (core_lum_data[14])
   );
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_iovss_4 ();
 
   sg13g2_IOPadOut16mA u_pad_lum_data_15 (
     .pad (lum_data[15]),
@@ -151,6 +160,9 @@ module blr_chip (
     .c2p (core_lum_data[16])
   );
 
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_iovdd_3 ();
+
   sg13g2_IOPadOut16mA u_pad_lum_data_17 (
     .pad (lum_data[17]),
     .c2p (core_lum_data[17])
@@ -161,30 +173,27 @@ module blr_chip (
     .c2p (core_lum_data[18])
   );
 
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_iovss_5 ();
+
   sg13g2_IOPadOut16mA u_pad_lum_data_19 (
     .pad (lum_data[19]),
     .c2p (core_lum_data[19])
   );
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_0 ();
+  sg13g2_IOPadIOVdd u_pad_iovdd_4 ();
+
+  // NORTH EDGE, WEST TO EAST
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_iovss_2 ();
 
   (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_1 ();
+  sg13g2_IOPadVdd u_pad_vdd_2 ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_vdd_0 ();
+  sg13g2_IOPadIOVdd u_pad_iovdd_1 ();
 
-  (* keep *)
-  sg13g2_IOPadVdd u_pad_vdd_1 ();
-
-  (* keep *)
-  sg13g2_IOPadVss u_pad_vss_0 ();
-
-  (* keep *)
-  sg13g2_IOPadVss u_pad_vss_1 ();
-
-  // NORTH EDGE
   sg13g2_IOPadIn u_pad_zone_clk (
     .pad (zone_clk),
     .p2c (core_zone_clk)
@@ -236,47 +245,27 @@ module blr_chip (
   );
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_vdd_2 ();
+  sg13g2_IOPadIOVdd u_pad_iovdd_2 ();
 
   (* keep *)
   sg13g2_IOPadVss u_pad_vss_2 ();
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_1 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_2 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_2 ();
-
-  (* keep *)
   sg13g2_IOPadIOVss u_pad_iovss_3 ();
 
-  // WEST EDGE
-  sg13g2_IOPadIn u_pad_spi_sclk (
-    .pad (spi_sclk),
-    .p2c (core_spi_sclk)
-  );
+  // WEST EDGE, SOUTH TO NORTH
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_vdd_0 ();
 
-  sg13g2_IOPadIn u_pad_spi_cs_n (
-    .pad (spi_cs_n),
-    .p2c (core_spi_cs_n)
-  );
+  (* keep *)
+  sg13g2_IOPadVss u_pad_vss_0 ();
 
-  sg13g2_IOPadIn u_pad_spi_mosi (
-    .pad (spi_mosi),
-    .p2c (core_spi_mosi)
-  );
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_iovss_6 ();
 
-  sg13g2_IOPadOut16mA u_pad_spi_miso (
-    .pad (spi_miso),
-    .c2p (core_spi_miso)
-  );
-
-  sg13g2_IOPadIn u_pad_rst_n (
-    .pad (rst_n),
-    .p2c (core_rst_n)
+  sg13g2_IOPadIn u_pad_scan_en (
+    .pad (scan_en),
+    .p2c (core_scan_en)
   );
 
   sg13g2_IOPadIn u_pad_test_mode (
@@ -284,37 +273,48 @@ module blr_chip (
     .p2c (core_test_mode)
   );
 
-  sg13g2_IOPadIn u_pad_scan_en (
-    .pad (scan_en),
-    .p2c (core_scan_en)
+  sg13g2_IOPadIn u_pad_rst_n (
+    .pad (rst_n),
+    .p2c (core_rst_n)
   );
+
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_vdd_1 ();
+
+  (* keep *)
+  sg13g2_IOPadVss u_pad_vss_1 ();
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_iovdd_5 ();
+
+  sg13g2_IOPadOut16mA u_pad_spi_miso (
+    .pad (spi_miso),
+    .c2p (core_spi_miso)
+  );
+
+  sg13g2_IOPadIn u_pad_spi_mosi (
+    .pad (spi_mosi),
+    .p2c (core_spi_mosi)
+  );
+
+  sg13g2_IOPadIn u_pad_spi_cs_n (
+    .pad (spi_cs_n),
+    .p2c (core_spi_cs_n)
+  );
+
+  sg13g2_IOPadIn u_pad_spi_sclk (
+    .pad (spi_sclk),
+    .p2c (core_spi_sclk)
+  );
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_iovdd_6 ();
 
   (* keep *)
   sg13g2_IOPadVdd u_pad_vdd_3 ();
 
   (* keep *)
   sg13g2_IOPadVss u_pad_vss_3 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_3 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_4 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_5 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_6 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_4 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_5 ();
-
-  (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_6 ();
 
   // CORE
   blr_core u_core (
