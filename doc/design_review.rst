@@ -70,7 +70,7 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - medium
      - Twelve luminance pads and their supplies fill the east edge to its north end, far from the output registers.
      - 15 TCON signals and IOVSS on the south edge, 10 luminance pads with IOVDD and IOVSS in the southern 12 east slots, the psum stack 40 um from the east edge.
-     - pin side check of the placed block in CI, and flat timing of the luminance outputs (not yet run)
+     - pin side check of the placed block in CI, the pad list, and flat timing of the luminance outputs (not yet run on final views)
    * - R12
      - high
      - Frame start arrives with 1,000 of 2,880 bytes in. The other 1,880 arrive during active lines, are stored as the start of a new field, and the next complete burst then scrambles the field.
@@ -85,4 +85,4 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - medium
      - One IOVDD pad serves 22 fast outputs on the south and east edges, so a simultaneous transition of most outputs can dip the I/O supply by several hundred millivolts through one bond wire.
      - Two IOVDD and two IOVSS pads move from the west edge into the east edge among the luminance pads, and the east edge's two VDD and two VSS pads move to the west edge, so the 22 outputs have three IOVDD and four IOVSS pads beside them. Group sizes and signal positions are unchanged.
-     - pad list and a simultaneous-switching estimate with package inductance (neither written yet)
+     - pad list, and the simultaneous-switching estimate with 2 nH a lead (``make sso``): 0.22 V against 0.65 V before, bound 0.33 V
