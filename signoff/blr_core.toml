@@ -1,10 +1,13 @@
 include = "signoff/blr_core.limits.toml"
 design = "designs/blr_core.json"
 
+[vars]
+results = "build/blr_core/results/ihp-sg13g2/blr_core/base"
+
 [files]
-synth = "build/blr_core/results/ihp-sg13g2/blr_core/base/1_2_yosys.v"
-odb = "build/blr_core/results/ihp-sg13g2/blr_core/base/6_final.odb"
-gds = "build/blr_core/results/ihp-sg13g2/blr_core/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -73,8 +76,8 @@ reason = "test_mode bypasses every reset synchronizer in shift, and the tester h
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_zone_rx.write_gray", "u_zone_rx.write_binary[3]", "u_zone_writer.read_gray", "u_zone_writer.read_binary[3]"]
-reason = "Gray-coded FIFO pointers that change one bit a byte; synthesis shares each top bit with the binary count"
+from = ["u_zone_rx.write_gray", "u_zone_writer.read_gray"]
+reason = "Gray-coded FIFO pointers that change one bit a byte"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -83,7 +86,7 @@ reason = "request and acknowledge toggles of the SPI bridge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_spi_bridge.access_addr", "u_spi_bridge.access_wdata", "u_spi_bridge.held_write"]
+from = ["u_spi_bridge.access_addr", "u_spi_bridge.access_wdata", "u_spi_bridge.access_write"]
 reason = "command, address and data held in the SPI domain from the request toggle to the next request, and taken by the core on the synchronized toggle"
 
 [[crossing]]
@@ -93,14 +96,14 @@ reason = "read data held in the core domain from the acknowledge toggle to the n
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_zone_rx.storage*"]
+from = ["u_zone_rx.fifo_bytes"]
 reason = "FIFO bytes, read by the core only once the synchronized write pointer shows them written"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_spi_slave.*", "spi_miso", "u_spi_bridge.access_addr", "u_spi_bridge.access_wdata", "u_spi_bridge.held_write", "u_spi_bridge.request_toggle", "u_spi_bridge.u_acknowledge_sync.*"]
+to = ["u_spi_slave.*", "u_spi_bridge.access_addr", "u_spi_bridge.access_wdata", "u_spi_bridge.access_write", "u_spi_bridge.request_toggle", "u_spi_bridge.u_acknowledge_sync.*"]
 reason = "spi_sclk runs only inside a transfer and never while rst_n is low or rising, so the SPI domain takes rst_n without a synchronizer and its release is timed as recovery against spi_clk"
 
 [[crossing]]
