@@ -28,8 +28,8 @@ define run_check
 endef
 
 # FLOW STAGES
-.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-cts flow-grt flow-route flow-final flow-abstract \
-  flow-clean
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-cts flow-grt flow-route flow-final flow-hold-eco \
+  flow-abstract flow-clean
 flow-synth:
 	$(FLOW) synth
 
@@ -53,6 +53,12 @@ flow-route:
 
 flow-final:
 	$(FLOW) finish
+
+# Hold repair on extracted wires of the routed block, for misses that the
+# earlier estimates hid. The block is then routed again from a new global route.
+flow-hold-eco:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/hold_eco.tcl RUN_LOG_NAME_STEM=5_1_hold_eco
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Timing views at each corner, every one written in a session that loads only
 # that corner, so that no view takes another corner's clock-to-output.
@@ -107,6 +113,16 @@ stage-report:
 	  REPORT_ODB=$(REPORT_ODB) CORNERS=slow
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/stage_report.tcl RUN_LOG_NAME_STEM=stage_report_fast \
 	  REPORT_ODB=$(REPORT_ODB) CORNERS=fast
+
+# Picture of a stage, about 1,000 pixels high, for example
+# "make layout-image REPORT_ODB=6_final.odb IMAGE_FILE=runs/blr_core_final.png".
+IMAGE_FILE ?= $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)/$(basename $(REPORT_ODB)).png
+
+.PHONY: layout-image
+layout-image:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/layout_image.tcl RUN_LOG_NAME_STEM=layout_image \
+	  REPORT_ODB=$(REPORT_ODB) IMAGE_FILE=$(abspath $(IMAGE_FILE))
+	test -s $(IMAGE_FILE)
 
 # MODEL AND CASES
 .PHONY: model-test cases

@@ -1,13 +1,13 @@
-blr_core floorplan and placement
-================================
+blr_core floorplan and layout
+=============================
 
-``blr_core`` is placed as a square core of 1,500 um with the ten SRAMs around a central lane region.
+``blr_core`` is placed as a square core of 1,412 um with the ten SRAMs around a central lane region.
 The floorplan follows the data flow: zone levels enter at the north, the lanes read the zone and partial-sum banks from both sides, and the field buffer feeds the interpolators and output registers next to the south pins.
 
 Floorplan
 ---------
 
-The die is 1,520.16 x 1,523.34 um and the core 1,500.00 x 1,500.66 um (3,125 sites of 0.48 um by 397 rows of 3.78 um).
+The die is 1,432.32 x 1,436.40 um and the core 1,412.16 x 1,413.72 um (2,942 sites of 0.48 um by 374 rows of 3.78 um).
 Every SRAM pin lies on Metal2 along one long edge, so the macros are placed R0 (pins down) or MX (pins up) and never rotated.
 
 .. list-table::
@@ -23,20 +23,26 @@ Every SRAM pin lies on Metal2 along one long edge, so the macros are placed R0 (
      - east stack, 40 um from the east edge
      - R0, MX, R0, MX from the top
    * - ``tap_mem``
-     - north centre, top edge 120 um below the core edge
+     - north centre, top edge 80 um below the core edge
      - R0
    * - ``field_buf``
-     - south centre, 150 um above the core edge
+     - south centre, 60 um above the core edge
      - R0
 
 Each stack is two pin-facing pairs.
-The channel between the pins of a pair is 200 um, which leaves 31 rows for the bank registers between two halos.
+The channel between the pins of a pair is 170 um, which leaves 23 rows for the bank registers between two halos.
 The backs of the pairs are 80 um apart, which is two halos.
-Between the stacks the lane region is about 590 um wide.
+Between the stacks the lane region is about 500 um wide.
 The top edge of every SRAM lies on the row grid, and its left edge on the site grid.
+
+The stacks end above the field buffer.
+The lowest bank SRAMs start at y = 441 um and the field buffer ends at y = 408 um, so every wire from the lanes to the south can cross the full width of the core there.
+With the stacks beside the field buffer, as on the earlier 1,500 um core, only two 41 um channels were left on this core and global routing overflowed.
+The interpolators and output registers sit beside and under the field buffer, below the stacks.
 
 Every SRAM has a hard placement blockage 40 um beyond its outline as its halo, so no cell sits in a channel mouth.
 Narrower halos between stacked SRAMs have overflowed in global routing on this kit.
+The halos are made after the flow's macro placer, which otherwise counts each SRAM twice (inside its blockage) and stops with MPL-0065.
 The 40 um between each stack and the core edge lies inside the halos, so the wires to the east luminance pins pass beside the partial-sum stack.
 
 Pins
@@ -74,11 +80,16 @@ Utilization
 
 We take utilization as cell and SRAM area over core area.
 The clock tree and timing repair add up to 20% of cell area, and about 70% cell density in the area outside the halos is the most that routes on four signal layers.
-With 585,579 um2 of SRAMs and 1,155,800 um2 of core outside the SRAMs and halos, the cells may therefore take at most 0.70 x 1,155,800 / 1.2 = 674,200 um2 after placement, which is 56% utilization.
-The placement check fails above that bound.
+The placement check holds the cells to 0.70 of the core outside the SRAMs and halos divided by 1.2, which is 55.7% utilization on this core.
 
-The core is fixed at RTL freeze for 53% utilization.
-With the cells at detailed placement it would be a square of 1,412 um.
+The core was fixed at RTL freeze for 53% utilization.
+After scan replacement, resizing and detailed placement on the 1,500 um core the cells took 471,098 um2, so with the SRAMs the block needs
+
+   (471,098 + 585,579) um2 / 0.53 = 1,993,730 um2, a square of 1,412.0 um.
+
+On the grid that is 2,942 sites (1,412.16 um) by 374 rows (1,413.72 um), 1,996,399 um2.
+The die keeps margins of 10.08 um (21 sites) and 11.34 um (3 rows), so rows start on a multiple of the row height from the die origin and the core edges lie on the track grids.
+At detailed placement on the new core the cells take 473,172 um2, 53.0% of the core.
 
 Scan
 ----
@@ -89,6 +100,46 @@ Chain i starts on ``zone_data[i]`` with registers of the zone clock domain, runs
 The SPI registers stay together behind at least one core register, so a chain never joins the zone and SPI domains directly, and the one falling-edge register comes first in its group.
 The scan enable of every chain is ``scan_en``.
 
+Clock tree
+----------
+
+One tree runs from ``tcon_clk`` to every register, clock gate and SRAM.
+The zone and SPI trees hang behind their clock muxes, which select ``tcon_clk`` in test mode.
+The budget for the block's tree is 2.8 ns at the slow corner, from the pin to the deepest register or SRAM.
+
+* Before the tree is built, the port buffer of ``lum_clk`` is taken off the ``tcon_clk`` net, because the tree builder skips a root net that already drives a buffer (CTS-0105).
+* Clock gates are cloned, one clone at the centre of each cluster of at most 48 registers within 200 um (width plus height). Behind a single gate the builder starts a new tree, which put the 1,224 lane registers 2 ns behind the rest, and a cluster spread over two places sent its branch 400 um away and back. The lane gate becomes 127 gates and the block has 224 gates in all.
+* The tree is built with clusters of 8 (Liberty's fanout limit), 200 um between branch buffers, no latency balancing and no obstruction avoidance. The balancing strung ``delaybuf`` chains of up to 2.4 ns in front of the zone clock mux, and the avoidance lined the branch buffers up along a halo.
+* A ``sg13g2_buf_16`` at the ``tcon_clk`` pin drives the builder's root at the centre of the block, which takes 0.15 ns off every sink.
+* ``lum_clk`` is taken from that root buffer's net. It then leaves its port about 0.8 ns ahead of the output registers at the slow corner. Each luminance output gets delay cells between its register and its port buffer until it trails ``lum_clk`` by 1.55 ns at the fast corner, against the 1.40 ns that the minimum output delay and hold uncertainty require.
+* The SRAMs come out of the tree about 0.6 ns ahead of the mean register, which helps the read paths and SRAM input hold. An SRAM that is less than 0.55 ns ahead is moved to an earlier branch within 150 um of its clock pin, if one lands within 0.3 ns of 0.7 ns ahead. Three SRAMs of a stack on one branch gave 164 ps of clock slew at the typical corner, against the 150 ps that sign-off allows.
+
+We choose the root branch for ``lum_clk`` because every delay in the bus window grows about 2.3 times from the fast to the slow corner.
+A branch 0.85 ns ahead of the output registers needed 104 delay cells and left 0.27 ns of setup at the slow corner, and the root branch needs 73 and leaves 0.69 ns.
+
+Timing repair
+-------------
+
+The tree step repairs timing itself, after the tree is built (SKIP_CTS_REPAIR_TIMING = 1 and POST_CTS_TCL).
+
+#. The functional SDC is read again with propagated clocks, since the port budgets count from the clock pin.
+#. ``repair_timing`` repairs setup and hold at both corners, with a hold margin of 0.05 ns.
+#. The luminance bus is delayed as above. The flow SDC keeps the bus out of repair, because with both corners in one session the generated ``lum_clk`` takes its slow latency at the fast corner too.
+#. The shift constraints replace the functional ones, and ``repair_timing`` repairs shift hold (the zone and SPI trees behind the muxes) with a setup margin of 0.3 ns for ``spi_miso``, which leaves on the falling edge. The functional constraints are then read again.
+#. Detailed placement legalizes the new cells.
+
+Hold repair at ``tcon_line_start`` and ``tcon_frame_start`` is expected, since their budgets count from the clock pin and the registers see the clock about 1 ns later at the fast corner.
+
+The routed tree is faster than the placement estimates, and more so on the short branch of ``lum_clk`` than on the tree to the output registers.
+After detailed routing we therefore extract the block, repair hold once more at twice the 0.05 ns margin (a new route moves hold slack by up to 0.06 ns), give every luminance output that trails ``lum_clk`` by less than 1.50 ns at the fast corner one short delay cell, and route it again from a new global route (``make flow-hold-eco``).
+
+Routing
+-------
+
+* Global routing leaves Metal2 65% and Metal3 50% of their tracks, Metal4 and Metal5 85%, on the cells' own track grid.
+* Antennas are repaired after global routing with a ratio margin of 20% and diodes (``sg13g2_antennanp``), and again after detailed routing by the flow. A few nets still route longer than their guides and need that second round.
+* Fill is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without decap.
+
 Checks
 ------
 
@@ -97,10 +148,14 @@ Checks
 * The placement check reads both mode constraints on the placed block and fails on any warning while they are read, an unclocked register or unconstrained endpoint, an illegal or overlapping SRAM, and a supply pin that is not on the grid.
 * The floorplan check holds the block to the floorplan above: utilization, halos, SRAM stacks and orientations, pin sides and layers, routing layers, the flow settings for the tree and fill, and the scan chains.
 
+``make stage-report REPORT_ODB=4_cts.odb`` reads timing and clock arrivals of a stage with one corner loaded, for each of slow and fast.
+``make flow-abstract`` writes the LEF and one Liberty view for each of the slow, typical and fast corners under ``build/blr_core/views``, each in a session with only that corner loaded and from the functional SDC without a driving cell on the clock ports.
+
 Results
 -------
 
-Runs on 8 threads. Global placement peaked at 640 MB.
+Runs on 8 threads, on the final floorplan.
+Timing is read with one corner loaded and the mode's sign-off constraints, on the flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -112,20 +167,52 @@ Runs on 8 threads. Global placement peaked at 640 MB.
    * - synthesis
      - 30,648 (28,853 without buffers and ties)
      - 408,547
-     - 0:33
-   * - floorplan, scan replaced
-     - 29,977
-     - 443,154
-     - 0:14
-   * - global placement
-     - 32,976
-     - 466,524
-     - 1:38
-   * - resizing and detailed placement
-     - 33,588
-     - 471,098
-     - 1:15
+     - 0:21
+   * - detailed placement
+     - 33,694
+     - 472,642
+     - 2:38
+   * - clock tree and repair
+     - 35,674
+     - 539,414
+     - 5:25
+   * - global route
+     - 35,942
+     - 541,874
+     - 2:18
+   * - detailed routing
+     - 36,073
+     - 543,121
+     - 16:17
+   * - hold repair on extracted wires, routing and GDS (second round)
+     - 36,195
+     - 544,469
+     - 13:44
 
-After detailed placement the slow corner has no failing setup path, with 1.72 ns of slack on the field buffer read into ``u_vinterp/field_word``.
-Hold is not repaired before the clock tree.
-An earlier placement of the same floorplan went on through the clock tree (without its timing repair) to global routing, which ended with no overflow and with Metal2 at 44% and Metal3 at 35% of capacity.
+.. list-table::
+   :header-rows: 1
+
+   * - routed block
+     - slow
+     - fast
+   * - setup WNS, functional
+     - 0.78 ns
+     - 2.92 ns
+   * - hold WNS, functional
+     - 0.118 ns
+     - 0.041 ns
+   * - setup / hold WNS, shift
+     - 0.49 / 0.119 ns
+     - 2.58 / 0.028 ns
+   * - deepest register from ``tcon_clk``
+     - 2.04 ns
+     - 0.88 ns
+   * - SRAM clock pins
+     - 0.93 to 1.36 ns
+     - 0.40 to 0.60 ns
+   * - ``lum_clk`` ahead of the output registers at the pins
+     - 0.64 ns
+     - 0.32 ns
+
+Detailed routing ends with no router or antenna violation, 1,806,012 um of wire on Metal2 to Metal5, and 56.6% utilization with the SRAMs.
+The worst clock slew at a register or SRAM pin is 129 ps at the typical corner.

@@ -8,7 +8,8 @@ export VERILOG_FILES      = $(filter-out %/blr_chip.sv,$(sort $(wildcard $(PROJE
 export SYNTH_HDL_FRONTEND = slang
 export FUNC_SDC_FILE      = $(PROJECT_DIR)/constraints/blr_core_func.sdc
 export SHIFT_SDC_FILE     = $(PROJECT_DIR)/constraints/blr_core_shift.sdc
-export SDC_FILE           = $(BLOCK_DIR)/flow.sdc
+export TIMING_SDC_FILE    = $(BLOCK_DIR)/flow.sdc
+export SDC_FILE           = $(TIMING_SDC_FILE)
 
 # SRAM MACROS
 SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -23,9 +24,11 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 
 # CORNERS
 # Setup is closed at slow and hold at fast, so both are loaded in every stage.
+# The typical corner serves only the timing views.
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # Fixed thread count, so that a rerun repeats a run exactly.
@@ -42,18 +45,19 @@ export REMOVE_ABC_BUFFERS      = 1
 export ABC_CLOCK_PERIOD_IN_PS  = 10000
 
 # FLOORPLAN
-# 397 rows of 3.78 um by 3125 sites of 0.48 um. Rows start on a multiple of the row
+# 374 rows of 3.78 um by 2942 sites of 0.48 um. Rows start on a multiple of the row
 # height from the die origin, and the core edges lie on the track grids.
-export DIE_AREA            = 0 0 1520.16 1523.34
-export CORE_AREA           = 10.08 11.34 1510.08 1512.00
-export MAKE_TRACKS         = $(BLOCK_DIR)/make_tracks.tcl
-export FASTROUTE_TCL       = $(BLOCK_DIR)/routing_layers.tcl
-export POST_FLOORPLAN_TCL  = $(BLOCK_DIR)/scan_replace.tcl
-export IO_CONSTRAINTS      = $(BLOCK_DIR)/io_pins.tcl
-export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/macro_place.tcl
-export PDN_TCL             = $(BLOCK_DIR)/pdn.tcl
-export MIN_ROUTING_LAYER   = Metal2
-export MAX_ROUTING_LAYER   = Metal5
+export DIE_AREA             = 0 0 1432.32 1436.40
+export CORE_AREA            = 10.08 11.34 1422.24 1425.06
+export MAKE_TRACKS          = $(BLOCK_DIR)/make_tracks.tcl
+export FASTROUTE_TCL        = $(BLOCK_DIR)/routing_layers.tcl
+export POST_FLOORPLAN_TCL   = $(BLOCK_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS       = $(BLOCK_DIR)/io_pins.tcl
+export MACRO_PLACEMENT_TCL  = $(BLOCK_DIR)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(BLOCK_DIR)/macro_halos.tcl
+export PDN_TCL              = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
@@ -62,11 +66,26 @@ export POST_RESIZE_TCL       = $(BLOCK_DIR)/post_resize.tcl
 export SCAN_CHAINS           = 8
 
 # CLOCK TREE
-# Liberty limits every net to a fanout of 8, the clock nets too.
+# Liberty limits every net to a fanout of 8, the clock nets too. The builder's
+# latency balancing is off (-no_insertion_delay), because it strung 2.4 ns of
+# delay buffers in front of the zone clock mux and held the SRAMs late. Its
+# obstruction avoidance is off as well, because it lined the branch buffers up
+# along the field buffer's halo and added 0.5 ns to the slowest registers.
 export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export HOLD_SLACK_MARGIN = 0.05
+export CTS_BUF_DISTANCE  = 200
+export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -no_obstruction_aware \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
+export PRE_CTS_TCL       = $(BLOCK_DIR)/cts_pre.tcl
+export POST_CTS_TCL      = $(BLOCK_DIR)/cts_post.tcl
+
+# Timing is repaired in POST_CTS_TCL, once the SDC is read again with the tree.
+# The hold margin is what extraction may take back from the flow's estimates.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/routing_layers.tcl
-export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/routing_layers.tcl
+# The flow's own antenna repair has no margin, so POST_GLOBAL_ROUTE_TCL repairs instead.
+export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_post.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2

@@ -12,11 +12,14 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # FLOORPLAN SIZES
 # A halo of 40 um on every side keeps cells out of the channel mouths, where
 # narrower halos between stacked SRAMs have overflowed in global routing.
+# On the 1,412 um core the stacks must end above the field buffer. Where the
+# lowest SRAMs stood beside it, only two 41 um channels joined the lanes to the
+# south and global routing overflowed there and over the field buffer.
 set halo 40.0
 set edge_gap 40.0           ;# stacks to the west and east core edges
-set north_band 120.0        ;# zone receiver, SPI and CSR above the top SRAMs
-set south_band 150.0        ;# field buffer capture, interpolators, output registers
-set pin_channel 200.0       ;# between a pin-facing pair: two halos and the bank registers
+set north_band 80.0         ;# zone receiver, SPI and CSR above the top SRAMs
+set south_band 60.0         ;# field buffer capture, with the interpolators beside it
+set pin_channel 170.0       ;# between a pin-facing pair: two halos and the bank registers
 set back_gap [expr {2 * $halo}]
 
 proc find_sram {name} {
@@ -71,19 +74,3 @@ place_sram tap_mem [expr {$centre_x - $tap_width / 2.0}] [expr {$core_uy - $nort
 lassign [sram_size field_buf] field_width field_height
 place_sram field_buf [expr {$centre_x - $field_width / 2.0}] \
   [expr {$core_ly + $south_band + $field_height + $row_height}] R0
-
-# HALOS
-# Hard placement blockages, clipped to the core, serve as the halos.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set margin [expr {round($halo * $dbu)}]
-  set x1 [expr {max([$box xMin] - $margin, [$core xMin])}]
-  set y1 [expr {max([$box yMin] - $margin, [$core yMin])}]
-  set x2 [expr {min([$box xMax] + $margin, [$core xMax])}]
-  set y2 [expr {min([$box yMax] + $margin, [$core yMax])}]
-  odb::dbBlockage_create $block $x1 $y1 $x2 $y2 $inst
-  utl::info FLW 902 "[$inst getName] [$inst getOrient] at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}])"
-}

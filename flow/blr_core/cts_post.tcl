@@ -1,0 +1,235 @@
+set block [ord::get_db_block]
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the clock pin, so the SDC is read again with
+# propagated clocks before any repair.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC_FILE)
+estimate_parasitics -placement
+
+# ROOT BUFFER
+# The tree builder puts its root buffer at the centre of the sinks, 700 um
+# from the pin, and the port's driver then charges that whole wire. A buffer
+# at the pin takes 0.15 ns off every sink at the slow corner.
+set root_pin [lindex [[$block findBTerm tcon_clk] getBPins] 0]
+set root_box [lindex [$root_pin getBoxes] 0]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+insert_buffer -net tcon_clk -buffer_cell sg13g2_buf_16 -location [list $root_x 15.0] \
+  -buffer_name clock_root_buffer -net_name clock_root
+set root_buffer [[lindex [[[$block findBTerm tcon_clk] getNet] getITerms] 0] getInst]
+set ::root_net [[$root_buffer findITerm X] getNet]
+utl::info FLW 948 "Root buffer drives [$::root_net getName]."
+
+# EARLY BRANCHES
+# Arrivals are the late ones at the slow corner, read at the driver of a net.
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  return 0.0
+}
+
+# Nets of the tree from a clock net back to the root, nearest first.
+proc tree_path {net} {
+  set path {}
+  while {$net != "NULL"} {
+    lappend path $net
+    if {$net == $::root_net} {
+      break
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set input [[$iterm getInst] findITerm A]
+      if {[$iterm isOutputSignal] && $input != "NULL"} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return $path
+}
+
+# Moves a sink to the net on a tree path whose arrival lies closest to lead
+# ahead of the reference, if it misses lead by at most 0.3 ns. A full net
+# (Liberty's fanout of 8) is passed over, and so is one whose driver is
+# farther than reach (um) from the sink.
+proc move_early {sink path reference lead {reach 1e9}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$sink getAvgXY] found sink_x sink_y
+  set best "NULL"
+  set best_error 1e9
+  foreach net $path {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads >= 8 || $net == [$sink getNet]} {
+      continue
+    }
+    set distance 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $sink_x)
+          + abs(([$box yMin] + [$box yMax]) / 2 - $sink_y)) / double($dbu)}]
+      }
+    }
+    if {$distance > $reach} {
+      continue
+    }
+    set error [expr {abs($reference - [net_arrival $net] - $lead)}]
+    if {$error < $best_error && $error <= 0.3} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best != "NULL"} {
+    $sink disconnect
+    $sink connect $best
+  }
+  return $best
+}
+
+# FORWARDED CLOCK BRANCH
+# The TCON captures the luminance bus on lum_clk, and the bus must trail
+# lum_clk at the pins by the minimum output delay at both corners. Every
+# delay in that window grows about 2.3 times from the fast to the slow
+# corner, so the bus keeps more setup slack the earlier lum_clk leaves the
+# tree. It takes the branch nearest 1.5 ns ahead of the output registers at
+# the slow corner (the root buffer's net), and the bus is delayed below for
+# the rest.
+set output_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match "u_lum_out/*" [get_full_name $pin]]} {
+    lappend output_pins $pin
+  }
+}
+set total 0.0
+foreach pin $output_pins {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set output_arrival [expr {$total / [llength $output_pins]}]
+
+set port_buffer "NULL"
+foreach iterm [[[$block findBTerm lum_clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+set port_input [$port_buffer findITerm A]
+set parking [$port_input getNet]
+set path [tree_path [[sta::sta_to_db_pin [lindex $output_pins 0]] getNet]]
+set branch [move_early $port_input $path $output_arrival 1.5]
+if {$branch == "NULL"} {
+  utl::error FLW 943 "No tree branch found for lum_clk."
+}
+odb::dbNet_destroy $parking
+estimate_parasitics -placement
+utl::info FLW 944 [format "lum_clk from %s at %.3f ns, output registers at %.3f ns at the slow corner." \
+  [$branch getName] [net_arrival $branch] $output_arrival]
+
+# SRAM CLOCKS
+# Every SRAM takes its clock about 0.7 ns ahead of the mean register at the
+# slow corner. The early edge gives the read data that time and covers most of
+# the SRAM input hold time, while the inputs keep several ns of setup slack.
+# An SRAM moves only to a branch within 150 um, because three SRAMs on one
+# branch of the stack gave 164 ps of clock slew at the typical corner, over
+# the 150 ps that sign-off allows.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set clocks {}
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_name $clock]
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string match "*u_macro/*" [get_full_name $pin]] && [lsearch $clocks core_clk] >= 0} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+set register_arrival [expr {$total / $count}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set sink [$inst findITerm A_CLK]
+  set before [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
+  if {$register_arrival - $before < 0.55} {
+    move_early $sink [tree_path [$sink getNet]] $register_arrival 0.7 150.0
+    estimate_parasitics -placement
+  }
+  set after [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
+  utl::info FLW 947 [format "%s clock at %.3f ns, before %.3f ns, registers at %.3f ns at the slow corner." \
+    [$inst getName] $after $before $register_arrival]
+}
+
+# TIMING REPAIR
+repair_timing_helper
+
+# LUMINANCE BUS
+# The flow SDC keeps the bus out of repair, so it is delayed here, against
+# the fast corner's arrivals of core_clk at the two port buffers. Delay cells
+# go between each register and its port buffer until the bus trails lum_clk
+# by 1.55 ns, the minimum output delay and hold uncertainty with 0.15 ns for
+# the derates and margin.
+# insert_buffer crashes where a cell drives the net, so the delay cells are
+# made in the database. Their nets must not share the cells' names, or the
+# SPEF reader takes each net's nodes for pins of the cell (STA-1652).
+set clock_arrival [get_property [get_pins "[$port_buffer getName]/X"] arrival_min_rise]
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_cells 0
+foreach bterm [$block getBTerms] {
+  if {![string match "lum_data*" [$bterm getName]] && [$bterm getName] != "lum_valid"} {
+    continue
+  }
+  set driver "NULL"
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set output_pin [get_pins "[$driver getName]/X"]
+  for {set count 0} {$count < 8} {incr count} {
+    set arrival [expr {min([get_property $output_pin arrival_min_rise], [get_property $output_pin arrival_min_fall])}]
+    if {$arrival - $clock_arrival >= 1.55} {
+      break
+    }
+    set buffer_input [$driver findITerm A]
+    set cell [odb::dbInst_create $block $delay_master "lum_delay$delay_cells"]
+    set net [odb::dbNet_create $block "lum_delay_net$delay_cells"]
+    [$cell findITerm A] connect [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $net
+    [$cell findITerm X] connect $net
+    $cell setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+    $cell setPlacementStatus PLACED
+    estimate_parasitics -placement
+    incr delay_cells
+  }
+  utl::info FLW 949 [format "%s trails lum_clk by %.3f ns at the fast corner." [$bterm getName] \
+    [expr {$arrival - $clock_arrival}]]
+}
+utl::info FLW 950 "$delay_cells delay cells on the luminance bus."
+global_connect
+
+# SHIFT MODE
+# In shift the zone and SPI trees hang behind their clock muxes on tcon_clk,
+# which the functional constraints never time. The shift constraints take
+# their place for a repair of their own, and the functional ones are then read
+# again for the rest of the flow. The setup margin is for spi_miso, which
+# leaves on the falling edge and keeps under 0.1 ns of the tester's budget.
+delete_clock -all
+unset_case_analysis [get_ports test_mode]
+source $::env(SHIFT_SDC_FILE)
+estimate_parasitics -placement
+repair_timing -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+delete_clock -all
+unset_case_analysis [get_ports {test_mode scan_en}]
+source $::env(TIMING_SDC_FILE)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
