@@ -10,7 +10,7 @@ CHIP_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 # The block's own LEF, Liberty and GDS are taken once they exist. Until then the chip
 # uses an abstract written from the block's floorplan, which has the final outline
 # and pins.
-CORE_VARIANT   ?= small
+CORE_VARIANT   ?= base
 CORE_RESULTS   := $(abspath $(BUILD_DIR))/blr_core/results/ihp-sg13g2/blr_core/$(CORE_VARIANT)
 CORE_VIEWS     ?= $(abspath $(BUILD_DIR))/blr_core/views
 CORE_FLOORPLAN ?= $(CORE_RESULTS)/2_floorplan.odb
@@ -66,8 +66,8 @@ $(CHIP_BUILD)/blr_chip_route.odb: $(CHIP_BUILD)/blr_chip_floorplan.odb $(CHIP_FL
 	  || { echo "chip-route: the detailed router left violations"; exit 1; }
 
 # STATIC DROP ESTIMATE
-# The block's power is assumed (in W) until its own power figure exists.
-CORE_POWER_W ?= 0.1
+# The block's power (in W) is the sign-off figure of its workload, 20.9 mW.
+CORE_POWER_W ?= 0.021
 
 chip-ir: $(CHIP_BUILD)/blr_chip_route.odb
 	$(call chip_step,env $(CHIP_ENV) CORE_POWER_W=$(CORE_POWER_W) openroad -threads 4 -exit $(CHIP_FLOW)/ir.tcl,$(CHIP_BUILD)/ir.log)
@@ -75,6 +75,7 @@ chip-ir: $(CHIP_BUILD)/blr_chip_route.odb
 
 # GDS: STREAM, SEAL RING, FILL
 # LEF paths in the layer file are absolute, so the DEF may be streamed from anywhere.
+# The SRAMs' bit-cell kit cells are empty in the kit's own GDS, so they may stay empty.
 CHIP_GDS_IN = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg13g2_io.gds \
   $(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_CORE_GDS)
 
@@ -87,7 +88,7 @@ $(CHIP_BUILD)/blr_chip.gds: $(CHIP_BUILD)/blr_chip_route.odb $(CHIP_FLOW)/fill.p
 	  --lef-files $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef $(CHIP_CORE_LEF)
 	sed -i 's#<lef-files>#<lef-files>/#g' $(CHIP_BUILD)/gds/klayout.lyt
-	$(call chip_step,env GDS_ALLOW_EMPTY='$(if $(CHIP_CORE_GDS),,^blr_core$$)' klayout -zz \
+	$(call chip_step,env GDS_ALLOW_EMPTY='$(if $(CHIP_CORE_GDS),RM_IHPSG13_1P_BITKIT_.*,^blr_core$$)' klayout -zz \
 	  -rd design_name=blr_chip -rd in_def=$(CHIP_BUILD)/blr_chip_route.def -rd in_files="$(CHIP_GDS_IN)" \
 	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(CHIP_BUILD)/gds/klayout.lyt \
 	  -rd out_file=$(CHIP_BUILD)/gds/blr_chip_merged.gds -r $(FLOW_HOME)/util/def2stream.py,$(CHIP_BUILD)/gds/merge.log)
@@ -121,7 +122,7 @@ check-tm2: $(CHIP_BUILD)/blr_chip.gds
 	$(CHIP_PYTHON) scripts/check_tm2_spacing.py --draw $(CHIP_SCRATCH)/tm2_cases.gds
 	! $(CHIP_PYTHON) scripts/check_tm2_spacing.py $(CHIP_SCRATCH)/tm2_cases.gds
 	$(CHIP_PYTHON) scripts/check_tm2_spacing.py $(CHIP_BUILD)/blr_chip.gds
-	$(if $(CHIP_CORE_GDS),$(CHIP_PYTHON) scripts/check_tm2_spacing.py $(CHIP_CORE_GDS),@echo "check-tm2: no block GDS yet")
+	$(if $(CHIP_CORE_GDS),$(CHIP_PYTHON) scripts/check_tm2_spacing.py $(CHIP_CORE_GDS),@echo "check-tm2: no block GDS"; exit 1)
 
 sso:
 	! python3 scripts/sso_estimate.py --arrangement original

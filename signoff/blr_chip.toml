@@ -1,6 +1,22 @@
 include = "signoff/blr_chip.limits.toml"
 design = "designs/blr_chip.json"
 
+[vars]
+chip = "build/blr_chip"
+core_views = "build/blr_core/views"
+core_results = "build/blr_core/results/ihp-sg13g2/blr_core/base"
+
+[files]
+synth = "$chip/blr_chip.v"
+odb = "$chip/blr_chip_route.odb"
+gds = "$chip/blr_chip.gds"
+
+[[macro]]
+name = "blr_core"
+lef = "$core_views/blr_core.lef"
+gds = "$core_results/6_final.gds"
+lib = { slow = "$core_views/blr_core_slow.lib", typical = "$core_views/blr_core_typ.lib", fast = "$core_views/blr_core_fast.lib" }
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
