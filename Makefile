@@ -29,7 +29,7 @@ endef
 
 # FLOW STAGES
 .PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-cts flow-grt flow-route flow-final flow-hold-eco \
-  flow-abstract flow-clean
+  flow-electrical-eco flow-abstract flow-clean
 flow-synth:
 	$(FLOW) synth
 
@@ -60,6 +60,13 @@ flow-hold-eco:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/hold_eco.tcl RUN_LOG_NAME_STEM=5_1_hold_eco
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Slew, capacitance and fanout repair on the final block, after the hold repair.
+# It splits the zone clock root, buffers long SRAM read data nets and the clock
+# gate enables, and routes the block again like the hold repair.
+flow-electrical-eco:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/electrical_eco.tcl RUN_LOG_NAME_STEM=5_1_electrical_eco
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Timing views at each corner, every one written in a session that loads only
 # that corner, so that no view takes another corner's clock-to-output.
 VIEW_DIR     ?= $(FLOW_WORK)/views
@@ -73,6 +80,7 @@ flow-abstract: $(FLOW_RESULTS)/6_final.odb
 	done
 	test -s $(VIEW_DIR)/$(DESIGN).lef
 	for corner in $(VIEW_CORNERS); do test -s $(VIEW_DIR)/$(DESIGN)_$$corner.lib || exit 1; done
+	python3 flow/$(DESIGN)/view_lum_arc.py $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 
 # Any other ORFS target, for example "make orfs-cts" or "make orfs-gui_3_place"
 orfs-%:

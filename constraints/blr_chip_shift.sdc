@@ -20,6 +20,11 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The block's timing view cannot see its clock muxes, so the unused functional clocks are held low here, as the
+# tester holds them in shift.
+set_case_analysis 0 [get_ports zone_clk]
+set_case_analysis 0 [get_ports spi_sclk]
+
 # BOARD
 set_max_fanout 8 [current_design]
 set_load 10 [all_outputs]

@@ -4,7 +4,10 @@ create_clock -name zone_clk -period 20 [get_ports zone_clk]
 create_clock -name spi_clk -period 100 [get_ports spi_sclk]
 
 # The TCON captures the luminance bus on lum_clk at the pin, so the forwarded clock is its own clock on the port.
-create_generated_clock -name lum_clk -source [get_ports tcon_clk] -divide_by 1 [get_ports lum_clk]
+# Timing views leave lum_clk a plain output, so that the model keeps its path from tcon_clk as an arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  create_generated_clock -name lum_clk -source [get_ports tcon_clk] -divide_by 1 [get_ports lum_clk]
+}
 
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -48,8 +51,12 @@ set_output_delay -clock core_clk 0 [get_ports lum_clk]
 
 # lum_clk and the data leave through the same output pad type, whose rise is slower than its fall. The minimum keeps the
 # data 0.5 ns behind lum_clk at the chip pins.
-set_output_delay -clock lum_clk -max 4.65 [get_ports {lum_valid lum_data[*]}]
-set_output_delay -clock lum_clk -min -1.35 [get_ports {lum_valid lum_data[*]}]
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_output_delay -clock lum_clk -max 4.65 [get_ports {lum_valid lum_data[*]}]
+  set_output_delay -clock lum_clk -min -1.35 [get_ports {lum_valid lum_data[*]}]
+} else {
+  set_output_delay -clock core_clk 0 [get_ports {lum_valid lum_data[*]}]
+}
 
 # ZONE PORT
 set_input_delay -clock zone_clk -max 11.35 [get_ports {zone_valid zone_data[*]}]

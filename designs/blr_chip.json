@@ -82,7 +82,8 @@
   "model": "model/blr_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "blr_core"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -359,3 +359,19 @@ All are in the core clock domain unless a domain is named.
      - soft reset bits
 
 The SRAM read data of every bank is captured by a register in the reading unit, with no logic in between.
+
+Size, outline and budgets
+-------------------------
+
+The RTL is frozen, and an RTL change now needs a reason from a report, a review or a failing test, named in its commit.
+The outline follows from 53% utilization of the block core.
+
+* Standard cells after scan replacement and placement take 471,098 um2 and the ten SRAMs 585,579 um2 (nine of 416.64 x 118.78 um and one of 416.64 x 336.46 um).
+* (471,098 + 585,579) / 0.53 = 1,993,730 um2, a square of 1,412 um.
+* On the row and site grid the block core is 1,412.16 x 1,413.72 um (2,942 sites of 0.48 um, 374 rows of 3.78 um), and the block outline 1,432.32 x 1,436.40 um.
+* The chip adds 40 um of core ring and 320 um of pad ring (seal ring offset, bond pad and pad) on each side, 2,156 um, rounded up to a 2,180 um square die.
+
+The clock insertion budget from the ``tcon_clk`` pad to any flop or SRAM is 3.5 ns at the slow corner.
+We give the pad 0.3 ns and the chip wiring 0.1 ns, so the block's own tree may take 2.8 ns from its ``tcon_clk`` pin.
+The 3% static drop is shared as 1% in the chip's ring and straps and 2% in the block's grid, because the two drops add.
+The floorplan, pins, grid and tree of the block are in the block floorplan notes, and the pad ring in the pad list.

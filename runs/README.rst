@@ -21,11 +21,11 @@ Area is standard-cell area without the SRAMs (585,579 um2).
    * - synth 1
      - ``blr_core``
      - synthesis, 8 lanes
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 408,547
      - ``blr_core_synth_1.rst``
    * - place 1
@@ -34,17 +34,117 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0.00 (worst +1.72)
      - 0.00
      - -1.13, ideal clocks, not repaired
-     - 
-     - 
+     -
+     -
      - 471,098
      - ``blr_core_place_1.rst``
    * - mutants 1
      - ``blr_core``
      - RTL as Yosys reads it
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - ``blr_core_mutants_1.rst``
+   * - floorplan 1
+     - ``blr_core``
+     - placement on the 1,412 um core; macro placer stopped (MPL-0065), then fixed
+     -
+     -
+     -
+     -
+     -
+     - 473,172
+     - ``blr_core_floorplan_1.rst``
+   * - cts 1
+     - ``blr_core``
+     - clock tree, no repair, 3.57 ns deep
+     - +1.55
+     - 0
+     - -3.15 before repair
+     -
+     -
+     -
+     - ``blr_core_cts_1.rst``
+   * - cts 2
+     - ``blr_core``
+     - clock tree option trials
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``blr_core_cts_2.rst``
+   * - cts 3
+     - ``blr_core``
+     - tree, repair, luminance bus, shift
+     - +0.69
+     - 0
+     - +0.05
+     -
+     -
+     -
+     - ``blr_core_cts_3.rst``
+   * - grt 1
+     - ``blr_core``
+     - global route, old SRAM arrangement, stopped
+     -
+     -
+     -
+     - 25,945
+     -
+     -
+     - ``blr_core_grt_1.rst``
+   * - cts 4
+     - ``blr_core``
+     - final tree, gate clones within 200 um
+     - +0.54
+     - 0
+     - +0.05
+     -
+     -
+     - 539,414
+     - ``blr_core_cts_4.rst``
+   * - grt 2
+     - ``blr_core``
+     - global route, stacks above the field buffer
+     - +1.53
+     - 0
+     - +0.05
+     - 0
+     -
+     - 541,874
+     - ``blr_core_grt_2.rst``
+   * - route 1
+     - ``blr_core``
+     - routed, filled, GDS
+     - +0.78
+     - 0
+     - -0.038 (extracted, one corner)
+     - 0
+     - 0
+     - 543,121
+     - ``blr_core_route_1.rst``
+   * - hold repair 1, 2
+     - ``blr_core``
+     - rerouted after hold repair, GDS, views
+     - +0.78
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 544,469
+     - ``blr_core_eco_1.rst``, ``blr_core_final_1.rst``
+   * - chip floorplan, route, GDS
+     - ``blr_chip``
+     - pads, rings, 42 pad nets, seal ring, fill, around the block
+     -
+     -
+     -
+     - 0
+     - 0 router markers
+     -
+     - ``blr_chip_floorplan.rst``, ``blr_chip_route.rst``, ``blr_chip_pdn.rst``, ``blr_chip_gds.rst``

@@ -4,25 +4,28 @@ Trevally-BLR is a mini-LED backlight field reconstructor for a 1920x1080, 60 Hz 
 In each vertical blank it takes the 1,920 zone levels from the dimming controller, spreads them into a 16-bit light field with a horizontal, a vertical and a regional residual filter pass on an eight-lane MAC array, and streams every pixel's backlight luminance to the timing controller, two 10-bit pixels a cycle.
 The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the QFN-64 pad ring.
 
-![blr_core after detailed placement](runs/blr_core_place.png)
+![blr_core routed](runs/blr_core_final.png)
 
-`blr_core` after detailed placement (run place 1): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks.
+`blr_core` routed (run final 1): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
 
-**Status: not signed off.** The design has reached placement at full size. Clock tree, routing, the chip level and sign-off are open; `signoff/pending` lists every known miss.
+**Status: not signed off.** `blr_core` is routed and passes 28 of the sign-off command's checks, among them timing in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants; it fails `electrical` (slew on the enable nets of cloned clock gates, capacitance on SRAM read data pins, one clock root fanout), which stands in `signoff/pending`. `blr_chip` has a sealed and filled GDS around the routed block; its sign-off is open. The RTL is frozen.
 
 ## Targets
 
+Sign-off figures come from `signoff run signoff/blr_core.toml` on the routed block of run final 1 (one session per mode and corner, extracted parasitics, 5% derates).
+
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup met after placement, worst +1.72 ns (ideal clocks) | place 1 |
-| hold | fast corner, 50 ps uncertainty | not repaired yet (-1.13 ns before the clock tree) | place 1 |
+| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup +0.73 ns (func) and +0.37 ns (shift) at slow | final 1, sign-off |
+| hold | fast corner, 50 ps uncertainty | +0.017 ns at fast | final 1, sign-off |
 | field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
 | line latency | at most 9 cycles | 7 cycles on every checked line | bench `test=workload`, `test=lines` |
-| clock insertion delay | at most 3.5 ns from the clock pad | not measured (no clock tree yet) | |
-| utilization | die sized for 53% at RTL freeze | 46.9% on a 1,500 um core, to be resized | place 1 |
-| static IR drop | at most 3% per rail (1% chip, 2% block) | not measured | |
-| package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads in the chip RTL: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS | `blr_chip` elaboration |
-| size | about 31,000 cells, lanes 6 to 10 | 30,648 cells at synthesis with 8 lanes | synth 1 |
+| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | block tree 0.93 to 2.04 ns at slow, 0.40 to 0.88 ns at fast; from the chip pad not yet measured on final views | final 1 |
+| utilization | die sized for 53% at RTL freeze | 52.9% at sizing (placed cells), 56.6% routed | floorplan 1, final 1 |
+| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.04% at 20.9 mW (sign-off); chip ring 0.54% and 0.50% by the chip flow's own estimate at 0.1 W | final 1, chip gds |
+| package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS | chip gds |
+| size | about 31,000 cells, lanes 6 to 10 | 30,628 cells at synthesis with 8 lanes, 36,195 placed | synth 1, final 1 |
+| layout rules | IHP deck, no waiver | block DRC and LVS pass | final 1, sign-off |
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
 
