@@ -188,5 +188,27 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# FULL SIGN-OFF
+# Rebuilds both levels from the RTL to GDS, ECOs included, then runs the sign-off
+# command on each level and the project's own checks. It takes hours.
+.PHONY: signoff signoff-core signoff-chip signoff-scripts
+signoff: signoff-core signoff-chip signoff-scripts
+
+signoff-core:
+	$(MAKE) --no-print-directory flow-final
+	$(MAKE) --no-print-directory flow-hold-eco
+	$(MAKE) --no-print-directory flow-electrical-eco
+	$(MAKE) --no-print-directory flow-abstract
+	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS)
+
+signoff-chip: signoff-core
+	$(MAKE) --no-print-directory chip-gds
+	signoff run signoff/blr_chip.toml -j $(SIGNOFF_JOBS)
+
+signoff-scripts: signoff-chip
+	$(MAKE) --no-print-directory -k check-scan check-xreset check-insertion check-insertion-chip \
+	  check-utilization check-tm2 sso flat-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  INSERTION_SPEF=$(FLOW_RESULTS)/6_final.spef
+
 # PARTS OF THE FLOW BY LEVEL AND CHECK
 -include mk/*.mk
