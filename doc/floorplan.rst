@@ -133,6 +133,16 @@ Hold repair at ``tcon_line_start`` and ``tcon_frame_start`` is expected, since t
 The routed tree is faster than the placement estimates, and more so on the short branch of ``lum_clk`` than on the tree to the output registers.
 After detailed routing we therefore extract the block, repair hold once more at twice the 0.05 ns margin (a new route moves hold slack by up to 0.06 ns), give every luminance output that trails ``lum_clk`` by less than 1.50 ns at the fast corner one short delay cell, and route it again from a new global route (``make flow-hold-eco``).
 
+The cloned clock gates come after the design repair of placement, so their enable nets (up to 127 GATE pins with diodes) and the long SRAM read data nets leave the tree step over the slew and capacitance limits.
+A further repair on the extracted block (``make flow-electrical-eco``) takes them on:
+
+* The zone clock root drives its 16 leaf buffers through two new buffers of eight each, to meet the Liberty fanout limit of 8.
+* SRAM read data nets above 45 fF and SRAM inputs slower than 0.3 ns get a buffer at the macro pin, and an SRAM pin more than 50 um from its tie cell gets its own tie cell.
+* ``repair_design`` runs on extracted wires, on placement estimates and on global routes, with margins of 20 to 25% because sign-off extraction reads slews about 11% higher than the flow's.
+* Only new and resized cells are placed, and the block is routed again as in the hold repair.
+
+The new route brings a few other nets just over the 1.0 ns slew limit at slow in sign-off (5 pins, at most 1.17 ns, after two passes), so the repair is not yet part of the signed-off block.
+
 Routing
 -------
 
