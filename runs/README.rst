@@ -148,3 +148,33 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0 router markers
      -
      - ``blr_chip_floorplan.rst``, ``blr_chip_route.rst``, ``blr_chip_pdn.rst``, ``blr_chip_gds.rst``
+   * - sign-off 1
+     - ``blr_core``
+     - whole ``signoff run`` on final 1: 28 checks pass, electrical fails
+     - +0.37 (sign-off)
+     - 0
+     - +0.017 (sign-off)
+     - 0
+     - 0
+     - 544,469
+     - ``blr_core_final_1.rst``
+   * - electrical ECO, 2 passes
+     - ``blr_core``
+     - variant, not adopted: 5 slew misses at 1.17 ns remain
+     - +0.34 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     -
+     - ``blr_core_eco_2.rst``
+   * - sign-off 1
+     - ``blr_chip``
+     - whole ``signoff run``: 22 checks pass; density, antenna data, levels, port layer open
+     -
+     -
+     -
+     - 0
+     - density rules only
+     -
+     - ``blr_chip_checks.rst``
