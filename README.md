@@ -8,7 +8,7 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (run final 1): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
 
-**Status: not signed off.** `blr_core` is routed and passes 28 of the sign-off command's checks, among them timing in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants; it fails `electrical` (slew on the enable nets of cloned clock gates, capacitance on SRAM read data pins, one clock root fanout), which stands in `signoff/pending`. `blr_chip` has a sealed and filled GDS around the routed block and passes 22 checks, LVS, IR drop and output timing among them; its density rules (no fill inside the block yet), antenna check, level check and port layer check are open. Every open item, with its figure and cause, is in `signoff/pending`. The port layer row starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5, so the per-layer signal wire length of the same run (0 um on TopMetal1 and TopMetal2) stands in for that item. The RTL is frozen.
+**Status: not signed off.** `blr_core` is routed and passes 28 of the sign-off command's checks, among them timing in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants; it fails `electrical` (slew on the enable nets of cloned clock gates, capacitance on SRAM read data pins, one clock root fanout), which stands in `signoff/pending`; a scripted electrical ECO (`make flow-electrical-eco`) brings it down to 5 slew misses at 1.17 ns against 1.0 ns but has not been adopted yet. `blr_chip` has a sealed and filled GDS around the routed block and passes 22 checks, LVS, IR drop and output timing among them; its density rules (no fill inside the block yet), antenna check, level check and port layer check are open. Every open item, with its figure and cause, is in `signoff/pending`. The port layer row starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5, so the per-layer signal wire length of the same run (0 um on TopMetal1 and TopMetal2) stands in for that item. The RTL is frozen.
 
 ## Targets
 
