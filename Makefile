@@ -191,13 +191,15 @@ ci:
 # FULL SIGN-OFF
 # Rebuilds both levels from the RTL to GDS, ECOs included, then runs the sign-off
 # command on each level and the project's own checks. It takes hours. The electrical
-# ECO is left out until it closes: two passes of it still leave 5 slew misses at slow.
+# ECO runs twice, as it did for the adopted block; it still leaves 5 slew misses at slow.
 .PHONY: signoff signoff-core signoff-chip signoff-scripts
 signoff: signoff-core signoff-chip signoff-scripts
 
 signoff-core:
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory flow-hold-eco
+	$(MAKE) --no-print-directory flow-electrical-eco
+	$(MAKE) --no-print-directory flow-electrical-eco
 	$(MAKE) --no-print-directory flow-abstract
 	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS)
 

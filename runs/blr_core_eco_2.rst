@@ -112,3 +112,10 @@ Unchecked
 Only the electrical, slack, routing and antenna checks of sign-off were run on the two results, which are kept in scratch variants.
 DRC, LVS, IR drop, equivalence and gate-level simulation were not run on them, although the netlist holds new tie cells and buffers.
 A single run of ``make flow-electrical-eco`` from the hold-repaired block has not been tried with the final script, and the abstract views were not written again.
+
+Adoption
+--------
+
+The whole sign-off run on the second pass's block gave SIGNOFF OPEN, with 28 checks passed (DRC, LVS, equivalence, gate-level simulation, IR drop and mutants among them) and only the 5 slew pins open, against 180 slew, 10 capacitance and 1 fanout misses on the block before the ECO.
+That block is now the block's database, its views were written again, and the chip was streamed around it.
+``make signoff`` runs the ECO twice, as here, but the first pass that made this block used an earlier version of the script, and a rebuild from a clean checkout has not been run.

@@ -6,18 +6,18 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 ![blr_core routed](runs/blr_core_final.png)
 
-`blr_core` routed (run final 1): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
+`blr_core` routed (run final 1, before the electrical ECO): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
 
-**Status: not signed off.** `blr_core` is routed and passes 28 of the sign-off command's checks, among them timing in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants; it fails `electrical` (slew on the enable nets of cloned clock gates, capacitance on SRAM read data pins, one clock root fanout), which stands in `signoff/pending`; a scripted electrical ECO (`make flow-electrical-eco`) brings it down to 5 slew misses at 1.17 ns against 1.0 ns but has not been adopted yet. `blr_chip` has a sealed and filled GDS around the routed block and passes 22 checks, LVS, IR drop and output timing among them; its density rules (no fill inside the block yet), antenna check, level check and port layer check are open. Every open item, with its figure and cause, is in `signoff/pending`. The port layer row starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5, so the per-layer signal wire length of the same run (0 um on TopMetal1 and TopMetal2) stands in for that item. The RTL is frozen.
+**Status: not signed off.** `blr_core` is routed and passes 28 of the sign-off command's checks, among them timing in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants; after two passes of the scripted electrical ECO its verdict is SIGNOFF OPEN, with 5 pins over the 1.0 ns slew limit at slow (worst 1.17 ns) standing in `signoff/pending`. `blr_chip` has a sealed and filled GDS around the routed block and passes 22 checks, LVS, IR drop and output timing among them; its density rules (no fill inside the block yet), antenna check, level check and port layer check are open. Every open item, with its figure and cause, is in `signoff/pending`. The port layer row starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5, so the per-layer signal wire length of the same run (0 um on TopMetal1 and TopMetal2) stands in for that item. The RTL is frozen.
 
 ## Targets
 
-Sign-off figures come from `signoff run signoff/blr_core.toml` on the routed block of run final 1 (one session per mode and corner, extracted parasitics, 5% derates).
+Sign-off figures come from `signoff run signoff/blr_core.toml` on the routed block after the electrical ECO (run electrical ECO, 2 passes) (one session per mode and corner, extracted parasitics, 5% derates).
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup +0.73 ns (func) and +0.37 ns (shift) at slow | final 1, sign-off |
-| hold | fast corner, 50 ps uncertainty | +0.017 ns at fast | final 1, sign-off |
+| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup +0.34 ns at slow, worst over both modes | electrical ECO, sign-off |
+| hold | fast corner, 50 ps uncertainty | +0.037 ns at fast | electrical ECO, sign-off |
 | field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
 | line latency | at most 9 cycles | 7 cycles on every checked line | bench `test=workload`, `test=lines` |
 | clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.78 ns at slow and 1.21 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block tree 2.04 ns at slow | `make check-insertion-chip`, final 1 |
