@@ -8,7 +8,7 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (run final 1, before the electrical ECO): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
 
-**Status: not signed off.** `blr_core` is routed and passes 28 of the sign-off command's checks, among them timing in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants; after two passes of the scripted electrical ECO its verdict is SIGNOFF OPEN, with 5 pins over the 1.0 ns slew limit at slow (worst 1.17 ns) standing in `signoff/pending`. `blr_chip` has a sealed and filled GDS around the routed block and passes 22 checks, LVS, IR drop and output timing among them; its density rules (no fill inside the block yet), antenna check, level check and port layer check are open. Every open item, with its figure and cause, is in `signoff/pending`. The port layer row starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5, so the per-layer signal wire length of the same run (0 um on TopMetal1 and TopMetal2) stands in for that item. The RTL is frozen.
+**Status: not signed off.** `blr_core` is routed and passes 28 of the sign-off command's checks, among them timing in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants; after two passes of the scripted electrical ECO its verdict is SIGNOFF OPEN, with 5 pins over the 1.0 ns slew limit at slow (worst 1.17 ns) standing in `signoff/pending`. `blr_chip` has a sealed and filled GDS around the routed block and its verdict is SIGNOFF OPEN with 26 checks passed, LVS, IR drop and output timing among them; its density rules (no fill inside the block yet), antenna check, level check and port layer check are open. Every open item, with its figure and cause, is in `signoff/pending`. The port layer row starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5, so the per-layer signal wire length of the same run (0 um on TopMetal1 and TopMetal2) stands in for that item. The RTL is frozen.
 
 ## Targets
 
@@ -20,13 +20,13 @@ Sign-off figures come from `signoff run signoff/blr_core.toml` on the routed blo
 | hold | fast corner, 50 ps uncertainty | +0.037 ns at fast | electrical ECO, sign-off |
 | field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
 | line latency | at most 9 cycles | 7 cycles on every checked line | bench `test=workload`, `test=lines` |
-| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.78 ns at slow and 1.21 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block tree 2.04 ns at slow | `make check-insertion-chip`, final 1 |
+| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.80 ns at slow and 1.23 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block tree 2.04 ns at slow before the electrical ECO | `make check-insertion-chip`, final 1 |
 | utilization | die sized for 53% at RTL freeze | 52.9% at sizing (placed cells), 56.6% routed | floorplan 1, final 1 |
 | static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.04% at 20.9 mW; chip 0.11% | final 1, chip sign-off |
 | package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS | chip gds |
 | size | about 31,000 cells, lanes 6 to 10 | 30,628 cells at synthesis with 8 lanes, 36,195 placed | synth 1, final 1 |
 | layout rules | IHP deck, no waiver | block DRC and LVS pass; chip LVS passes, chip DRC fails only the density rules | final 1, chip gds, sign-off |
-| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every functional budget met at slow and fast in flat timing; luminance data trails `lum_clk` by at least 0.59 ns | `make flat-timing` |
+| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every functional budget met at slow and fast in flat timing; luminance data trails `lum_clk` by at least 0.59 ns; one shift-mode path to the `lum_clk` pad misses by 0.13 ns | `make flat-timing` |
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
 
