@@ -40,12 +40,14 @@ set tester_inputs [get_ports {tcon_line_start tcon_frame_start zone_valid zone_d
 set_input_delay -clock scan_clk -max 11.35 $tester_inputs
 set_input_delay -clock scan_clk -min -0.25 $tester_inputs
 
-set tester_outputs [get_ports {lum_valid lum_data[*] spi_miso}]
+set tester_outputs [get_ports {lum_valid lum_data[*]}]
 set_output_delay -clock scan_clk -max 15.4 $tester_outputs
 set_output_delay -clock scan_clk -min 0 $tester_outputs
 
 # lum_clk carries scan_clk itself in shift. The tester ignores it, so it only has to settle within the period.
-set_output_delay -clock scan_clk 0 [get_ports lum_clk]
+# So does spi_miso, which ends no chain. Its flop launches on the falling edge (SPI mode 0), so a strobe 10 ns
+# before the next rising edge would leave it 10 ns, half of which the output pad takes.
+set_output_delay -clock scan_clk 0 [get_ports {lum_clk spi_miso}]
 
 # RESET
 # The input delay only anchors rst_n to a clock for check_setup. Its paths are bounded below.

@@ -42,12 +42,13 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 
 [[timing.port]]
-name = ["lum_data*", "lum_valid", "spi_miso"]
+name = ["lum_data*", "lum_valid"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# Neither ends a scan chain, and the tester ignores both in shift.
 [[timing.port]]
-name = "lum_clk"
+name = ["lum_clk", "spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 0.0]
 
