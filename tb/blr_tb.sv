@@ -1326,6 +1326,43 @@ module blr_tb;
     join
   endtask
 
+  // START SET OF LINE 0 AFTER AN ENGINE SOFT RESET
+  // The first blank line after each release starts at the earliest edge the bench may use and
+  // lasts 2 to 20 cycles, so its two starts fall on different steps of the forming of the line 0
+  // start set. Line 0 follows a full line and must be exact.
+  task automatic first_blank_line_sweep(input int id);
+    int free_edge;
+    int checked_before;
+    for (int length = 2; length <= 20; length++) begin
+      // Start the SPI frames on a falling edge of tcon_clk, so the release falls on the same
+      // cycle in every pass.
+      wait_cycles(1);
+      spi_lag_ns = 0.0;
+      spi_gap_ns = 50.0;
+      reg_write(A_CONTROL, 32'h2);
+      reg_write(A_CONTROL, 32'h0);
+      spi_lag_ns = 50.0;
+      spi_gap_ns = 100.0;
+      free_edge = spi_edge_cycle[56] + SOFT_STOP_CYCLES + 2;
+
+      tcon_next_edge = free_edge;
+      tcon_start(1'b0, 1'b1, length);
+      if (last_start_edge() != free_edge) fail("first line start after the engine soft reset was late");
+      tcon_start(1'b0, 1'b1, EXACT_GAP);
+
+      check_case = id;
+      line_pick[0] = 1'b1;
+      checked_before = lines_checked;
+      tcon_start(1'b1, 1'b0, 2);
+      wait_cycles(LINE_WORDS + LATENCY + 3);
+      if (lines_checked != checked_before + 1)
+        fail($sformatf("line 0 after a first blank line of %0d cycles was not checked", length));
+      check_case = -1;
+      line_pick[0] = 1'b0;
+    end
+    note("line 0 after engine soft resets and short first blank lines passes");
+  endtask
+
   task automatic test_resets();
     logic [159:0] tx;
     logic [159:0] rx;
@@ -1588,6 +1625,10 @@ module blr_tb;
     run_frame(FIELD_B, -1, 3, 1'b1);
     reg_expect(A_STATUS, 0, "STATUS after the last field", S_FLAGS);
     note("field after every reset passes");
+
+    // engine soft resets with the field complete, each followed by a short blank line
+    first_blank_line_sweep(FIELD_B);
+    reg_expect(A_FIELD_COUNT, fields_done, "FIELD_COUNT after the engine soft resets");
   endtask
 
   // LINE TIMING
