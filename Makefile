@@ -29,7 +29,7 @@ endef
 
 # FLOW STAGES
 .PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-cts flow-grt flow-route flow-final flow-hold-eco \
-  flow-electrical-eco flow-abstract flow-clean
+  flow-electrical-eco flow-slew-eco flow-abstract flow-clean
 flow-synth:
 	$(FLOW) synth
 
@@ -65,6 +65,12 @@ flow-hold-eco:
 # gate enables, and routes the block again like the hold repair.
 flow-electrical-eco:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/electrical_eco.tcl RUN_LOG_NAME_STEM=5_1_electrical_eco
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Slew and capacitance trim on the final block. Only the nets that the repair
+# touches are routed again, from an incremental global route.
+flow-slew-eco:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/slew_eco.tcl RUN_LOG_NAME_STEM=5_1_slew_eco
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Timing views at each corner, every one written in a session that loads only
@@ -191,7 +197,7 @@ ci:
 # FULL SIGN-OFF
 # Rebuilds both levels from the RTL to GDS, ECOs included, then runs the sign-off
 # command on each level and the project's own checks. It takes hours. The electrical
-# ECO runs twice, as it did for the adopted block; it still leaves 5 slew misses at slow.
+# ECO runs twice and the slew trim once, as they did for the adopted block.
 .PHONY: signoff signoff-core signoff-chip signoff-scripts
 signoff: signoff-core signoff-chip signoff-scripts
 
@@ -200,6 +206,7 @@ signoff-core:
 	$(MAKE) --no-print-directory flow-hold-eco
 	$(MAKE) --no-print-directory flow-electrical-eco
 	$(MAKE) --no-print-directory flow-electrical-eco
+	$(MAKE) --no-print-directory flow-slew-eco
 	$(MAKE) --no-print-directory flow-abstract
 	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS)
 

@@ -141,14 +141,20 @@ A further repair on the extracted block (``make flow-electrical-eco``) takes the
 * ``repair_design`` runs on extracted wires, on placement estimates and on global routes, with margins of 20 to 25% because sign-off extraction reads slews about 11% higher than the flow's.
 * Only new and resized cells are placed, and the block is routed again as in the hold repair.
 
-The new route brings a few other nets just over the 1.0 ns slew limit at slow in sign-off (5 pins, at most 1.17 ns, after two passes), so the repair is not yet part of the signed-off block.
+Each new route brings a few other nets just over the 1.0 ns slew limit at slow in sign-off (5 pins, at most 1.17 ns, after two passes).
+A last pass (``make flow-slew-eco``) repairs those on extracted wires with a margin of 25% and on the new global routes with 30%, and prepares the block for the chip:
+
+* Every input port without a diode gets an ``sg13g2_antennanp`` beside its first cell (``port_diodes.tcl``, also run before global routing in the flow), and the abstract LEF reports the gate and diffusion area that each pin reaches. The chip's antenna check then has data for the pad nets, which add up to 600 um of wire on the chip.
+* Decap cells (``sg13g2_decap_8`` and ``_4``) take every gap in the rows that they fit, before detailed routing, since placed later as fill they break the Metal1 spacing rules. They bring the Activ and GatPoly that the chip's global density needs.
+* The block is routed again in full. The detailed router could not take the routed block's own wires back for an incremental route (DRT-1010 on 37 nets and 277,000 shorts and spacing errors in its first pass).
 
 Routing
 -------
 
 * Global routing leaves Metal2 65% and Metal3 50% of their tracks, Metal4 and Metal5 85%, on the cells' own track grid.
 * Antennas are repaired after global routing with a ratio margin of 20% and diodes (``sg13g2_antennanp``), and again after detailed routing by the flow. A few nets still route longer than their guides and need that second round.
-* Fill is ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only, without decap.
+* Fill cells after routing are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only. Decaps go in before detailed routing, as above.
+* Metal fill on Metal2 to Metal5 follows the project's rules (``flow/blr_core/fill.json``), with shapes down to 1.6 x 1.0 um besides the kit's 5 x 2 um, so that the chip's 800 um windows over the block reach 25% coverage on each layer. Metal5 fill also covers the SRAMs, which use Metal4 and below.
 
 Checks
 ------

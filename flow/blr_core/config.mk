@@ -84,8 +84,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/routing_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/grt_pre.tcl
 # The flow's own antenna repair has no margin, so POST_GLOBAL_ROUTE_TCL repairs instead.
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_post.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
+
+# FINISHING
+# Metal fill inside the block, so that the chip's 800 um windows over it reach
+# the kit's 25% coverage on Metal2 to Metal5 (MnFil.h). The platform's rules
+# place only 5 x 2 um shapes, which the routed block has little room for, so
+# the project's rules add smaller ones. The platform sets FILL_CONFIG itself.
+export USE_FILL = 1
+override export FILL_CONFIG = $(BLOCK_DIR)/fill.json

@@ -13,6 +13,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
 remove_fillers
 
+# The metal fill of the finished block would stand in the way of the new routes.
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -184,47 +189,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# LEGALIZATION
-# Cells that kept their master are locked, so only the new and resized cells move.
-proc legalize {block masters} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] == "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  global_connect
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
+# LEGALIZATION AND REROUTE
+# As in the hold repair, the block is routed again from a fresh global route.
+# Placement estimates missed detours that left SRAM data inputs (0.38 ns
+# limit) and some logic nets over their slew limit on the global routes.
+source $::env(BLOCK_DIR)/eco_steps.tcl
 legalize $block $masters
-
-# REROUTE
-# As in the hold repair, every signal wire is removed and the block is routed
-# again from a fresh global route.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
-
-# SECOND REPAIR ON GLOBAL ROUTES
-# Placement estimates miss detours, which left SRAM data inputs (0.38 ns limit)
-# and some logic nets over their slew limit on the global routes. A second
-# round on the global routes takes them, and the block is then routed again.
-estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 25
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
-legalize $block $masters
-global_route -congestion_iterations 30 -verbose
+reroute $block $masters 25 25
 repair_antennas sg13g2_antennanp -ratio_margin 20 -iterations 5
 check_placement -verbose
 check_antennas
