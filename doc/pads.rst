@@ -237,5 +237,11 @@ Every TopMetal2 line here is wider than 5 um, so parallel lines keep at least 6 
 
 Signals may use Metal1 to Metal5 and pass under the ring.
 The seal ring comes from the kit's generator and lies within the outer 70 um of the die.
-The kit's fill script fills Metal1 to TopMetal2.
-Activ and GatPoly fill is our own tiling of the channel between pads and block (4.6 um Activ squares with 4.6 x 1.4 um GatPoly bars), because the kit's script takes too long on a whole chip.
+The block brings its own metal fill on Metal2 to Metal5, and the kit's fill script fills Metal1 to TopMetal2 around it.
+Activ and GatPoly fill is our own tiling (``flow/blr_chip/fill.py``), because the kit's script takes too long on a whole chip.
+The tiles go wherever no cell stands inside the seal ring: the channel between pads and block, and inside the block its margins and the 40 um halos around the SRAMs.
+Each tile holds one Activ and one GatPoly bar, 1.2 um apart, and long tiles go first, then shorter and thinner ones in what is left.
+
+The kit asks for 35% Activ and 15% GatPoly over the whole die (AFil.g, GFil.g).
+The pad ring covers half of the die and holds almost no GatPoly, and the rows of the block are full of cells and decaps, so the free area cannot lift both layers to their minimums.
+The tiles give Activ the larger bar, which meets AFil.g, and GatPoly stays below its minimum.

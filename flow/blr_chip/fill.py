@@ -34,17 +34,38 @@ if core is not None and core.is_empty():
         top.shapes(index).insert(block)
     print("blr_core has no layout: its outline is marked no-fill")
 
-# FREE RING
-# Activ and GatPoly tiles go between the pads and the block, 2 um clear of every
-# cell outline and inside the seal ring, which lies within 70 um of the die edge.
-# The outlines are taken before the kit's fill adds its own arrays.
+# FREE AREA
+# Activ and GatPoly tiles go wherever no cell stands, inside the seal ring, which
+# lies within 70 um of the die edge. Inside the block the outlines of its own
+# cells and SRAMs are the keep-out, so the tiles take the macro halos, the
+# channels and the margin of the block. Every tile keeps 1.2 um from a cell
+# outline, more than any fill spacing rule asks, and 12 um from a bond pad (Pad.d1R). The outlines are taken before the
+# kit's fill adds its own arrays. Via cells and the block's metal fill cell
+# hold no Activ.
 inside = pya.Region(top.bbox()).sized(-um(75.0))
 
-outlines = pya.Region(block)
+
+def holds_devices(cell):
+    return not (cell.name.startswith("VIA_") or cell.name.endswith("_FILL"))
+
+
+outlines = pya.Region()
+bond_pads = pya.Region()
 for inst in top.each_inst():
-    if inst.cell.name != "sealring":
+    name = inst.cell.name
+    if name == "sealring" or not holds_devices(inst.cell):
+        continue
+    if name.startswith("bondpad"):
+        bond_pads.insert(inst.bbox())
+    elif name == "blr_core" and inst.cell.is_empty():
+        outlines.insert(block)
+    elif name == "blr_core":
+        for cell_inst in inst.cell.each_inst():
+            if holds_devices(cell_inst.cell):
+                outlines.insert(cell_inst.bbox().transformed(inst.trans))
+    else:
         outlines.insert(inst.bbox())
-free = inside - outlines.sized(um(2.0))
+free = inside - outlines.sized(um(1.2)) - bond_pads.sized(um(12.0))
 
 # METAL FILL
 # The kit's fill for Metal1 to Metal5, TopMetal1 and TopMetal2 keeps its own spacing
@@ -57,15 +78,30 @@ for index in marked:
     top.shapes(index).clear()
 
 # ACTIV AND GATPOLY FILL
-# The kit's own Activ fill runs for far too long on a chip. One tile holds a 4.6 um
-# Activ square and a 4.6 x 1.4 um GatPoly bar 1.1 um above it, and tiles stand
-# 1.0 um apart in x, which gives 46 % Activ and 14 % GatPoly.
-tile = layout.create_cell("blr_fill_feol")
-tile.shapes(layer(1, 22)).insert(pya.Box(um(0.5), um(0.55), um(5.1), um(5.15)))
-tile.shapes(layer(5, 22)).insert(pya.Box(um(0.5), um(6.25), um(5.1), um(7.65)))
-tile_box = pya.Box(0, 0, um(5.6), um(8.2))
-top.fill_region(free, tile.cell_index(), tile_box, None)
-print(f"Activ and GatPoly tiles in {free.area() * layout.dbu ** 2:.0f} um2 of free ring")
+# The kit's own Activ fill runs for far too long on a chip. Each tile holds one
+# Activ and one GatPoly bar, at most 4.8 um across (AFil.a, GFil.a). Bars of
+# different layers keep 1.2 um apart (GFil.d asks 1.1), in the tile and to the
+# next tile, and bars of one layer 1.0 um. The pad ring, half of the die, has
+# almost no GatPoly, and the free area cannot lift both layers to their global
+# minimums, so the tiles give Activ the larger bar and meet AFil.g. Long tiles
+# go first, then shorter and thinner ones in what is left, 0.2 um off the tiles
+# already placed, because their bars need not line up.
+tiles = (
+    ("blr_fill_feol_long", 15.0, 10.4, (0.5, 0.6, 14.5, 5.4), (0.5, 6.6, 14.5, 9.8)),
+    ("blr_fill_feol", 5.8, 10.4, (0.5, 0.6, 5.3, 5.4), (0.5, 6.6, 5.3, 9.8)),
+    ("blr_fill_feol_row", 10.4, 3.8, (0.5, 0.6, 5.3, 3.2), (6.5, 0.6, 9.7, 3.2)),
+    ("blr_fill_feol_column", 3.8, 10.4, (0.6, 0.5, 3.2, 5.3), (0.6, 6.5, 3.2, 9.7)),
+    ("blr_fill_feol_small", 3.4, 6.4, (0.5, 0.6, 2.9, 3.0), (0.5, 4.2, 2.9, 5.8)),
+)
+for name, width, height, activ, poly in tiles:
+    tile = layout.create_cell(name)
+    tile.shapes(layer(1, 22)).insert(pya.Box(*(um(value) for value in activ)))
+    tile.shapes(layer(5, 22)).insert(pya.Box(*(um(value) for value in poly)))
+    remaining = pya.Region()
+    top.fill_region(free, tile.cell_index(), pya.Box(0, 0, um(width), um(height)), None, remaining,
+                    pya.Vector(um(0.2), um(0.2)), None)
+    print(f"{name}: {free.area() * layout.dbu ** 2:.0f} um2 offered, {remaining.area() * layout.dbu ** 2:.0f} um2 left")
+    free = remaining
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
