@@ -60,12 +60,12 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - high
      - The luminance pads rise more slowly than they fall, so with a shared tree and 5% OCV hold against ``lum_clk`` at the pins fails at both corners, which only flat chip timing shows.
      - ``lum_clk`` comes from a tree branch about 0.7 ns ahead of the output registers, so data lags the clock by at least 0.5 ns at the pins.
-     - flat timing of the assembled chip on final netlists and parasitics (``make flat-timing``): data trails ``lum_clk`` by at least 1.48 ns at slow and 0.59 ns at fast, hold +1.06 and +0.09 ns
+     - flat timing of the assembled chip on final netlists and parasitics (``make flat-timing``): data trails ``lum_clk`` by at least 1.48 ns at slow and 0.59 ns at fast, hold +1.07 and +0.09 ns (Trevally-BLR board timing sheet)
    * - R10
      - high
      - With minimum input delay 0 and about 1.45 ns of insertion at fast, the line and frame start inputs miss hold by about 1.4 ns and the zone port by 0.3 ns, which block budgets counted from the mean arrival would hide.
      - Block port budgets are derived from the chip and timed against the clock pin with the pads' delays, so the block repairs hold at its inputs.
-     - ``blr_core`` sign-off with those budgets (hold met at every corner), and flat timing of the assembled chip: line and frame start hold +1.45 ns at slow and +0.56 ns at fast
+     - ``blr_core`` sign-off with those budgets (hold met at every corner), and flat timing of the assembled chip: line and frame start hold +1.47 ns at slow and +0.57 ns at fast
    * - R11
      - medium
      - Twelve luminance pads and their supplies fill the east edge to its north end, far from the output registers.

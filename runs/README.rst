@@ -178,3 +178,63 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - density rules only
      -
      - ``blr_chip_checks.rst``
+   * - release 1
+     - both
+     - ``make signoff`` from a clean checkout (commit fed3dfa): both levels SIGNOFF OPEN, ``blr_core`` 8 slew misses at 1.05 ns
+     - +0.32 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0
+     - 548,110
+     - ``release_1.rst``
+   * - mutants 2
+     - both
+     - bench step for line 0 after engine soft resets; chip mutant 28 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``blr_mutants_2.rst``
+   * - slew trim ECO, 7 attempts
+     - ``blr_core``
+     - port diodes, decaps, full reroute; adopted as ``trim2``: no electrical miss
+     - +0.851 (sign-off)
+     - 0
+     - +0.035 (sign-off)
+     - 0
+     - 0
+     - 548,992
+     - ``blr_core_eco_3.rst``
+   * - chip fill 1
+     - ``blr_chip``
+     - block metal fill, FEOL tiles over the free die: Activ 36.2%, GatPoly 12.9%
+     -
+     -
+     -
+     -
+     - GFil.g only
+     -
+     - ``blr_chip_fill_1.rst``
+   * - sign-off 2
+     - ``blr_core``
+     - whole ``signoff run --record`` on the adopted block: SIGNOFF PASS, 29 checks
+     - +0.851 (sign-off)
+     - 0
+     - +0.035 (sign-off)
+     - 0
+     - 0
+     - 548,990
+     - ``signoff_2.rst``
+   * - sign-off 2
+     - ``blr_chip``
+     - whole ``signoff run --record``: SIGNOFF OPEN, 28 checks; GFil.g and the port layer row open
+     - +1.36 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - 0
+     - GFil.g only
+     -
+     - ``signoff_2.rst``, ``blr_chip_fill_1.rst``

@@ -28,7 +28,7 @@ PORTS = {
     "spi_out": "spi_miso",
     "luminance": "lum_valid, lum_data against lum_clk",
     "scan_in": "zone_data and the other inputs",
-    "scan_out": "lum_data, lum_valid, spi_miso",
+    "scan_out": "lum_data, lum_valid",
 }
 
 

@@ -113,6 +113,6 @@ if {$::env(FLAT_MODE) == "func"} {
   }
 } else {
   port_slack scan_in from {zone_valid zone_data[*] tcon_line_start tcon_frame_start spi_cs_n spi_mosi}
-  port_slack scan_out to {lum_valid lum_data[*] spi_miso}
+  port_slack scan_out to {lum_valid lum_data[*]}
 }
 puts "flat done"

@@ -1,0 +1,56 @@
+Sign-off 2: both levels on the adopted block
+============================================
+
+Whole sign-off runs of both levels, with ``--record``, on the block of the slew trim ECO (record blr_core_eco_3) and the chip streamed and filled around it (record blr_chip_fill_1).
+Both ran on 8 threads, the block in 19 minutes and the chip in 13.
+
+.. code-block:: text
+
+   SIGNOFF PASS blr_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN blr_chip (not signed off): 28 passed; open: routing, drc; not applicable: frozen, rebuilt, faults, record
+   OPEN  routing      5 of 6 items passed, 58 s
+           fail top_layer: 42 nets above Metal5: lum_clk on TopMetal2 at 660.000 105.000 um, ...
+   OPEN  drc          3 of 4 items passed, 788 s
+           fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1090.00, 1090.00) in blr_chip
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sign-off 1
+     - sign-off 2
+   * - ``blr_core`` verdict
+     - OPEN, 28 passed
+     - PASS, 29 passed
+   * - ``blr_core`` slew over the limit at slow
+     - 5 pins, worst 1.173 ns
+     - 0
+   * - ``blr_core`` setup / hold slack
+     - +0.344 / +0.037 ns
+     - +0.851 / +0.035 ns
+   * - ``blr_core`` IR drop, VDD / VSS
+     - 0.04% (worst rail)
+     - 0.075% / 0.033%
+   * - ``blr_core`` power, workload at typical
+     - 20.97 mW
+     - 20.97 mW
+   * - ``blr_chip`` verdict
+     - OPEN, 26 passed
+     - OPEN, 28 passed
+   * - ``blr_chip`` antenna
+     - no data in the LEFs
+     - pass
+   * - ``blr_chip`` density rules
+     - AFil.g, GFil.g, M2Fil.h to M5Fil.h fail
+     - GFil.g fails (12.9%)
+   * - ``blr_chip`` levels
+     - fail, block open
+     - pass
+   * - ``blr_chip`` IR drop, VDD / VSS
+     - 0.11%
+     - 0.115% / 0.112%
+
+The port layer item is the ``tool:`` row of the pending list, tried again in this run with the same result.
+The figures of both runs are now in ``runs/signoff.csv``.
+
+The project's own checks on the same block and chip all pass: scan shift through the eight chains (39 checks), four-state reset (27), block and chip clock insertion (2.10 ns in the block and 2.84 ns from the chip's pad at slow), utilization, TopMetal2 spacing on both levels, the switching estimate, and flat chip timing (47 checks, figures in the Trevally-BLR board timing sheet).

@@ -6,27 +6,27 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 ![blr_core routed](runs/blr_core_final.png)
 
-`blr_core` routed (run final 1, before the electrical ECO): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
+`blr_core` routed (slew trim ECO, the adopted block): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
 
-**Status: not signed off.** `blr_core` is routed and passes 28 of the sign-off command's checks, among them timing in both modes at all corners, DRC, LVS, IR drop, equivalence, gate-level simulation, coverage and mutants; after two passes of the scripted electrical ECO its verdict is SIGNOFF OPEN, with 5 pins over the 1.0 ns slew limit at slow (worst 1.17 ns) standing in `signoff/pending`. `blr_chip` has a sealed and filled GDS around the routed block and its verdict is SIGNOFF OPEN with 26 checks passed, LVS, IR drop and output timing among them; its density rules (no fill inside the block yet), antenna check, level check and port layer check are open. Every open item, with its figure and cause, is in `signoff/pending`. The port layer row starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5, so the per-layer signal wire length of the same run (0 um on TopMetal1 and TopMetal2) stands in for that item. The RTL is frozen.
+**Status: `blr_core` signed off, `blr_chip` not signed off.** The whole sign-off run of `blr_core` gives SIGNOFF PASS with 29 checks passed, among them timing in both modes at all corners, slew, capacitance and fanout, DRC, LVS, antennas, IR drop, equivalence, gate-level simulation, coverage and mutants, and its figures are recorded in `runs/signoff.csv`. `blr_chip` has a sealed and filled GDS around that block, and its verdict is SIGNOFF OPEN: 28 checks pass, LVS, antennas, IR drop, the level check and every density rule but one among them. Two items stay open in `signoff/pending`. The global GatPoly density is 12.9% against the kit's 15% (GFil.g), because the pad ring covers half of the die with almost no GatPoly, and every free area is already tiled. The port layer row starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5, so the per-layer signal wire length of the same run (0 um on TopMetal1 and TopMetal2) stands in for that item. `make signoff` has rebuilt both levels from a clean checkout of an earlier commit in 2 hours 18 minutes, with the same verdicts as the block then adopted (record release_1). The RTL is frozen.
 
 ## Targets
 
-Sign-off figures come from `signoff run signoff/blr_core.toml` on the routed block after the electrical ECO (run electrical ECO, 2 passes) (one session per mode and corner, extracted parasitics, 5% derates).
+Sign-off figures come from the whole `signoff run` of each level on the adopted block (runs sign-off 2), with extracted parasitics, one session per mode and corner, and 5% derates.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup +0.34 ns at slow, worst over both modes | electrical ECO, sign-off |
-| hold | fast corner, 50 ps uncertainty | +0.037 ns at fast | electrical ECO, sign-off |
+| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup +0.851 ns at slow, worst over both modes | `blr_core` sign-off 2 |
+| hold | fast corner, 50 ps uncertainty | +0.035 ns | `blr_core` sign-off 2 |
 | field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
 | line latency | at most 9 cycles | 7 cycles on every checked line | bench `test=workload`, `test=lines` |
-| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.80 ns at slow and 1.23 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block tree 2.04 ns at slow before the electrical ECO | `make check-insertion-chip`, final 1 |
-| utilization | die sized for 53% at RTL freeze | 52.9% at sizing (placed cells), 56.6% routed | floorplan 1, final 1 |
-| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.04% at 20.9 mW; chip 0.11% | final 1, chip sign-off |
+| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.84 ns at slow and 1.24 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block tree 2.10 ns at slow | `make check-insertion-chip`, `make check-insertion` |
+| utilization | die sized for 53% at RTL freeze | 53.0% at sizing (placed cells); 56.8% routed, without fill and decaps | floorplan 1, sign-off 2 |
+| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.07% (VDD) at 21.0 mW; chip 0.11% (VDD and VSS) | sign-off 2 |
 | package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS | chip gds |
-| size | about 31,000 cells, lanes 6 to 10 | 30,628 cells at synthesis with 8 lanes, 36,195 placed | synth 1, final 1 |
-| layout rules | IHP deck, no waiver | block DRC and LVS pass; chip LVS passes, chip DRC fails only the density rules | final 1, chip gds, sign-off |
-| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every functional budget met at slow and fast in flat timing; luminance data trails `lum_clk` by at least 0.59 ns; one shift-mode path to the `lum_clk` pad misses by 0.13 ns | `make flat-timing` |
+| size | about 31,000 cells, lanes 6 to 10 | 30,628 cells at synthesis with 8 lanes, 36,649 routed without fill and decaps | synth 1, slew trim ECO |
+| layout rules | IHP deck, no waiver | block DRC and LVS pass; chip LVS passes, chip DRC fails only GFil.g (GatPoly 12.9%, Activ 36.2%) | sign-off 2 |
+| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data trails `lum_clk` by at least 0.59 ns; figures in the board timing sheet | `make flat-timing` |
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
 
@@ -55,6 +55,9 @@ The test command is `bash .ci/run`, which runs `make ci`: the model's checks, th
 | `make function-core`, `make function-chip` | `signoff run --only` the function checks |
 | `make flow-synth`, `make flow-place`, `make ci-place` | the block flow to synthesis, to detailed placement, through global placement with checks |
 | `make early-core`, `make early-chip` | `signoff run --early` on the placed block and on the chip netlist |
+| `make flow-final`, `make flow-hold-eco`, `make flow-electrical-eco`, `make flow-slew-eco`, `make flow-abstract` | the block to GDS, its ECOs on the routed block, and its LEF and Liberty views |
+| `make chip-gds` | the chip's pad ring, routing, seal ring and fill around the block |
+| `make signoff` | every level from a clean checkout to GDS, ECOs included, then `signoff run` on both levels and the project's own checks (about 2.5 hours on 8 threads) |
 
 Tools needed: the `signoff` command (1.6d), OpenROAD-flow-scripts with the ihp-sg13g2 platform and OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 Only a SIGNOFF PASS from `signoff` counts as signed off.
@@ -67,3 +70,5 @@ The documents in `doc/` are reStructuredText engineering notes:
 - Trevally-BLR interface specification: ports, protocols, registers and the outcome where requests meet
 - blr_core floorplan and placement: floorplan, pins, power grid, utilization and scan of the block
 - Trevally-BLR design review: review findings and the test or run that covers each
+- Trevally-BLR pad ring: pad list by edge, bond order, supplies, die and rings
+- Trevally-BLR board timing sheet: the figures at the chip's pins for each interface, from flat timing
