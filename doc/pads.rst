@@ -244,4 +244,6 @@ Each tile holds one Activ and one GatPoly bar, 1.2 um apart, and long tiles go f
 
 The kit asks for 35% Activ and 15% GatPoly over the whole die (AFil.g, GFil.g).
 The pad ring covers half of the die and holds almost no GatPoly, and the rows of the block are full of cells and decaps, so the free area cannot lift both layers to their minimums.
-The tiles give Activ the larger bar, which meets AFil.g, and GatPoly stays below its minimum.
+The tiles there give Activ the larger bar.
+The band of the bond pads, where Activ must keep 11.2 um from a pad (Pad.d1R), takes bars of GatPoly alone: without Activ they form no device, which is what the kit forbids under a pad (Pad.jR).
+That gives 36.2% Activ and 18.6% GatPoly over the die.

@@ -238,3 +238,13 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - GFil.g only
      -
      - ``signoff_2.rst``, ``blr_chip_fill_1.rst``
+   * - sign-off 3
+     - ``blr_chip``
+     - GatPoly under the bond pads; whole ``signoff run --record``: SIGNOFF OPEN, 29 checks, only the ``tool:`` port layer row open
+     - +1.36 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - 0
+     - 0
+     -
+     - ``signoff_2.rst``, ``blr_chip_fill_1.rst``

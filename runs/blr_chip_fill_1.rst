@@ -46,6 +46,7 @@ Fix
 * The block gets metal fill from the project's rules (``flow/blr_core/fill.json``), with shapes of 5 x 2, 3 x 1.2 and 1.6 x 1 um, 0.5 um apart and 0.6 um from other metal. A trial on the routed block added 335,000, 337,000, 567,000 and 783,000 um2 on Metal2 to Metal5.
 * The block's row gaps take decaps before detailed routing (record blr_core_eco_3), which raised its Activ to 28.7% and its GatPoly to 16.2%.
 * The chip's tiles now go wherever no cell stands inside the seal ring, the block's margins and SRAM halos included, keeping 1.2 um from any cell outline and 12 um from a bond pad. Via cells and the block's metal fill cell are not outlines. Five tile shapes follow each other in the area that is left.
+* The band of the bond pads takes bars of GatPoly alone.
 
 The tiles were tried on the chip with the earlier block first:
 
@@ -77,19 +78,26 @@ The tiles were tried on the chip with the earlier block first:
      - 125,488
      - 33.2%
      - 10.7%
-   * - same, with the block's decaps, adopted
+   * - same, with the block's decaps
      - 963,496
      - 12,823
      - 36.2%
      - 12.9%
+   * - same, and GatPoly alone under the bond pads, adopted
+     - 963,496 and 367,488
+     - 12,823 and 22,752
+     - 36.2%
+     - 18.6%
 
 Figures of the trials are merged layer areas over the die, counted with KLayout as the deck counts them.
-Every square micron that is free is now tiled, and a tile with more GatPoly takes Activ away one for one.
-With the split that meets AFil.g with 1.2 points to spare, GatPoly ends at 12.9%. Moving those 1.2 points of Activ into GatPoly bars would bring it to about 13.9%, an estimate from the tile areas that was not run.
-GFil.g therefore stays open, with its figure and this cause in the pending list.
-Meeting it would take a different die, with a smaller block or fewer pads.
+Every square micron that is free of cells and pads is tiled in the fifth trial, and there a tile with more GatPoly takes Activ away one for one: with Activ at 36.2%, GatPoly ends at 12.9%.
+
+The band of the bond pads was still empty, because Activ keeps 11.2 um from a pad (Pad.d1R, taken as 12 um).
+The kit's rule under a pad (Pad.jR) forbids devices, that is GatPoly over Activ, and says nothing of GatPoly alone.
+Bars of GatPoly alone, 4.8 um tall and 0.9 um apart, now fill the band from the seal ring to 1.2 um short of the pad cells, up to 10 um beyond each bond pad and so 2 um short of the Activ tiles.
+They add 271,000 um2 of GatPoly and bring the die to 18.6%.
 
 Unchecked
 ---------
 
-The kit's deck was run on the adopted chip GDS only in the whole sign-off run of the chip (run table); the trials were judged by the layer count above.
+The kit's deck was run on the adopted chip GDS only in the whole sign-off runs of the chip (run table); the trials were judged by the layer count above.

@@ -54,3 +54,19 @@ The port layer item is the ``tool:`` row of the pending list, tried again in thi
 The figures of both runs are now in ``runs/signoff.csv``.
 
 The project's own checks on the same block and chip all pass: scan shift through the eight chains (39 checks), four-state reset (27), block and chip clock insertion (2.10 ns in the block and 2.84 ns from the chip's pad at slow), utilization, TopMetal2 spacing on both levels, the switching estimate, and flat chip timing (47 checks, figures in the Trevally-BLR board timing sheet).
+
+Sign-off 3 of the chip
+----------------------
+
+The fill then gave the band of the bond pads bars of GatPoly alone (record blr_chip_fill_1), which brought GatPoly over the die from 12.9% to 18.6%, and the chip was run again whole with ``--record``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 806 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN blr_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+Only the ``tool:`` row of the port layer stays open.
+``make check-layers`` stands in for it: on the chip's routed database none of the 42 signal nets has wiring above Metal5, and each of the 64 port pins above Metal5 lies on a bond pad.
+Planted with a TopMetal1 wire on a new net, the same check fails.
+Setup slack at the pads is +1.359 ns and hold +0.106 ns in sign-off, which times the block through its Liberty views; flat timing of both levels is in the Trevally-BLR board timing sheet.

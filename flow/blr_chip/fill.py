@@ -82,10 +82,11 @@ for index in marked:
 # Activ and one GatPoly bar, at most 4.8 um across (AFil.a, GFil.a). Bars of
 # different layers keep 1.2 um apart (GFil.d asks 1.1), in the tile and to the
 # next tile, and bars of one layer 1.0 um. The pad ring, half of the die, has
-# almost no GatPoly, and the free area cannot lift both layers to their global
-# minimums, so the tiles give Activ the larger bar and meet AFil.g. Long tiles
-# go first, then shorter and thinner ones in what is left, 0.2 um off the tiles
-# already placed, because their bars need not line up.
+# almost no GatPoly, and this free area cannot lift both layers to their global
+# minimums, so the tiles give Activ the larger bar and the band of the bond
+# pads takes GatPoly alone (below). Long tiles go first, then shorter and
+# thinner ones in what is left, 0.2 um off the tiles already placed, because
+# their bars need not line up.
 tiles = (
     ("blr_fill_feol_long", 15.0, 10.4, (0.5, 0.6, 14.5, 5.4), (0.5, 6.6, 14.5, 9.8)),
     ("blr_fill_feol", 5.8, 10.4, (0.5, 0.6, 5.3, 5.4), (0.5, 6.6, 5.3, 9.8)),
@@ -102,6 +103,20 @@ for name, width, height, activ, poly in tiles:
                     pya.Vector(um(0.2), um(0.2)), None)
     print(f"{name}: {free.area() * layout.dbu ** 2:.0f} um2 offered, {remaining.area() * layout.dbu ** 2:.0f} um2 left")
     free = remaining
+
+# GATPOLY UNDER THE BOND PADS
+# The bond pads and the 10 um around them keep Activ out (Pad.d1R), but GatPoly
+# without Activ forms no device, which is all that Pad.jR forbids under a pad.
+# Bars of GatPoly alone, 4.8 um tall and 0.9 um apart, fill that band, 2 um
+# short of the Activ tiles and 1.2 um clear of the pad cells.
+poly_band = (bond_pads.sized(um(10.0)) & inside) - outlines.sized(um(1.2))
+poly_tile = layout.create_cell("blr_fill_poly")
+poly_tile.shapes(layer(5, 22)).insert(pya.Box(um(0.5), um(0.45), um(14.5), um(5.25)))
+remaining = pya.Region()
+top.fill_region(poly_band, poly_tile.cell_index(), pya.Box(0, 0, um(15.0), um(5.7)), None, remaining,
+                pya.Vector(0, 0), None)
+print(f"blr_fill_poly: {poly_band.area() * layout.dbu ** 2:.0f} um2 offered, "
+      f"{remaining.area() * layout.dbu ** 2:.0f} um2 left")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
