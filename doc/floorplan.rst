@@ -204,6 +204,10 @@ Timing is read with one corner loaded and the mode's sign-off constraints, on th
      - 36,195
      - 544,469
      - 13:44
+   * - slew trim ECO: repair, port diodes, decaps, routing and GDS
+     - 36,649
+     - 548,992
+     - 42:00 on 6 threads
 
 .. list-table::
    :header-rows: 1
@@ -231,4 +235,6 @@ Timing is read with one corner loaded and the mode's sign-off constraints, on th
      - 0.32 ns
 
 Detailed routing ends with no router or antenna violation, 1,806,012 um of wire on Metal2 to Metal5, and 56.6% utilization with the SRAMs.
+The figures above are the flow's own, before the electrical ECOs.
+On the adopted block after the slew trim ECO, sign-off reads setup +0.851 ns and hold +0.035 ns over both modes and all corners, with no slew, capacitance or fanout miss, and 56.8% utilization with the SRAMs (cells without fill and decaps).
 The worst clock slew at a register or SRAM pin is 129 ps at the typical corner.
