@@ -248,3 +248,13 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      -
      - ``signoff_2.rst``, ``blr_chip_fill_1.rst``
+   * - antenna probe 1
+     - ``blr_chip``
+     - stricter copy of the kit's antenna deck on the chip GDS: one net, ``spi_mosi``, at 227 against 200; not changed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``blr_chip_antenna_1.rst``
