@@ -8,7 +8,7 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (slew trim ECO, the adopted block): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
 
-**Status: `blr_core` signed off, `blr_chip` not signed off.** The whole sign-off run of `blr_core` gives SIGNOFF PASS with 29 checks passed, among them timing in both modes at all corners, slew, capacitance and fanout, DRC, LVS, antennas, IR drop, equivalence, gate-level simulation, coverage and mutants, and its figures are recorded in `runs/signoff.csv`. `blr_chip` has a sealed and filled GDS around that block, and its verdict is SIGNOFF OPEN: 29 checks pass, among them DRC with every density rule, LVS, antennas, IR drop, timing and the level check. The one open item, in `signoff/pending`, starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5. `make check-layers` stands in for it: none of the 42 signal nets of the chip is wired above Metal5, and every port pin above Metal5 lies on a bond pad, and the same sign-off run reports 0 um of signal wire on TopMetal1 and TopMetal2. A stricter copy of the kit's antenna deck, run once on the chip GDS as a probe, flags one net (`spi_mosi`, cumulative ratio 227 against 200, record blr_chip_antenna_1), which was left as it is. `make signoff` has rebuilt both levels from a clean checkout of an earlier commit in 2 hours 18 minutes, with the same verdicts as the block then adopted (record release_1). The RTL is frozen.
+**Status: `blr_core` signed off, `blr_chip` not signed off.** The whole sign-off run of `blr_core` gives SIGNOFF PASS with 29 checks passed, among them timing in both modes at all corners, slew, capacitance and fanout, DRC, LVS, antennas, IR drop, equivalence, gate-level simulation, coverage and mutants, and its figures are recorded in `runs/signoff.csv`. `blr_chip` has a sealed and filled GDS around that block, and its verdict is SIGNOFF OPEN: 29 checks pass, among them DRC with every density rule, LVS, antennas, IR drop, timing and the level check. The one open item, in `signoff/pending`, starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5. `make check-layers` stands in for it: none of the 42 signal nets of the chip is wired above Metal5, and every port pin above Metal5 lies on a bond pad. The same sign-off run reports 0 um of signal wire on TopMetal1 and TopMetal2. A stricter copy of the kit's antenna deck, run once on the chip GDS as a probe, flags one net (`spi_mosi`, cumulative ratio 227 against 200, record blr_chip_antenna_1), which was left as it is. `make signoff` has rebuilt both levels from a clean checkout of an earlier commit in 2 hours 18 minutes, with the same verdicts as the block then adopted (record release_1). The RTL is frozen.
 
 ## Targets
 
@@ -42,7 +42,7 @@ Figures that rest on the SRAMs' Liberty views are estimates of the kit's models,
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration by level, the locked limits and the pending list |
-| `doc/` | plan (specification), interface, floorplan, design review |
+| `doc/` | plan (specification), interface, floorplan, pad ring, board timing sheet, design review |
 | `runs/` | run table, run records and layout pictures |
 
 ## Building and testing
