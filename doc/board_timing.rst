@@ -3,7 +3,7 @@ Trevally-BLR board timing sheet
 
 These are the timing figures that the board sees at the chip's pins.
 They come from flat timing of the assembled chip (``make flat-timing``): the chip's and the block's final netlists with their extracted parasitics, read in one session for each mode and corner, with propagated clocks and 5% derates.
-The netlists and parasitics are those of the whole sign-off runs of both levels (sign-off 2 in the run table).
+The netlists and parasitics are those of the whole sign-off runs of both levels (sign-off 4 in the run table).
 Corners are slow (1.08 V core, 3.0 V I/O, 125 C) and fast (1.32 V core, 3.6 V I/O, -40 C).
 Every output drives 10 pF, and every input is driven by a ``sg13g2_buf_4``.
 
@@ -28,72 +28,72 @@ Functional mode
      - ``tcon_line_start``, ``tcon_frame_start``
      - slow
      - 0 to 4.5
-     - 1.920
-     - 1.465
-     - -1.465 to 6.420
+     - 1.921
+     - 1.447
+     - -1.447 to 6.421
    * -
      -
      - fast
      - 0 to 4.5
-     - 3.892
-     - 0.566
-     - -0.566 to 8.392
+     - 3.893
+     - 0.559
+     - -0.559 to 8.393
    * - zone port, in
      - ``zone_valid``, ``zone_data[7:0]``
      - slow
      - 0 to 10
-     - 4.825
-     - 2.622
-     - -2.622 to 14.825
+     - 4.817
+     - 2.615
+     - -2.615 to 14.817
    * -
      -
      - fast
      - 0 to 10
-     - 7.731
-     - 1.042
-     - -1.042 to 17.731
+     - 7.727
+     - 1.037
+     - -1.037 to 17.727
    * - SPI, in (falling edge)
      - ``spi_cs_n``, ``spi_mosi``
      - slow
      - 0 to 20
-     - 25.175
-     - 1.059
-     - -1.059 to 45.175
+     - 25.172
+     - 1.094
+     - -1.094 to 45.172
    * -
      -
      - fast
      - 0 to 20
-     - 27.884
-     - 0.326
-     - -0.326 to 47.884
+     - 27.883
+     - 0.336
+     - -0.336 to 47.883
    * - SPI, out
      - ``spi_miso``
      - slow
      - 0 to 20
-     - 21.563
-     - 56.862
-     - -56.862 to 41.563
+     - 21.569
+     - 56.857
+     - -56.857 to 41.569
    * -
      -
      - fast
      - 0 to 20
-     - 26.337
-     - 52.597
-     - -52.597 to 46.337
+     - 26.338
+     - 52.596
+     - -52.596 to 46.338
    * - luminance, out
      - ``lum_valid``, ``lum_data[19:0]`` against ``lum_clk``
      - slow
      - -0.5 to 4.0
-     - 1.335
-     - 1.071
-     - -1.571 to 5.335
+     - 1.333
+     - 1.073
+     - -1.573 to 5.333
    * -
      -
      - fast
      - -0.5 to 4.0
-     - 3.765
-     - 0.092
-     - -0.592 to 7.765
+     - 3.763
+     - 0.094
+     - -0.594 to 7.763
 
 At the pins, ``lum_data`` and ``lum_valid`` change after the rising edge of ``lum_clk`` by the following amounts.
 The earliest change pairs early data with a late clock and the latest pairs late data with an early clock.
@@ -105,15 +105,15 @@ The earliest change pairs early data with a late clock and the latest pairs late
      - earliest change after ``lum_clk``
      - latest change after ``lum_clk``
    * - slow
-     - 1.484 (``lum_data[6]``)
-     - 4.501
+     - 1.487 (``lum_data[6]``)
+     - 4.504
    * - fast
-     - 0.591 (``lum_data[6]``)
-     - 1.986
+     - 0.593 (``lum_data[6]``)
+     - 1.988
 
 The TCON should sample the luminance bus on the rising edge of ``lum_clk`` and may use any point of the window between the latest change of one cycle and the earliest change of the next.
 
-Clock insertion from the ``tcon_clk`` pin to the latest register or SRAM is 2.840 ns at slow and 1.243 ns at fast (``make check-insertion-chip``), against the TCON's 3.5 ns.
+Clock insertion from the ``tcon_clk`` pin to the latest register or SRAM is 2.842 ns at slow and 1.245 ns at fast (``make check-insertion-chip``), against the TCON's 3.5 ns.
 
 Scan shift
 ----------
@@ -135,27 +135,27 @@ In shift, every input is driven and every chain output strobed against the risin
      - ``zone_data[7:0]`` and the other data inputs
      - slow
      - 0 to 10
-     - 26.232
-     - 0.936
-     - -0.936 to 36.232
+     - 26.228
+     - 0.944
+     - -0.944 to 36.228
    * -
      -
      - fast
      - 0 to 10
-     - 28.354
-     - 0.259
-     - -0.259 to 38.354
+     - 28.351
+     - 0.261
+     - -0.261 to 38.351
    * - scan out
      - ``lum_data``, ``lum_valid``
      - slow
      - 0 to 10
-     - 18.968
-     - 8.434
-     - -8.434 to 28.968
+     - 18.966
+     - 8.435
+     - -8.435 to 28.966
    * -
      -
      - fast
      - 0 to 10
-     - 25.222
-     - 3.339
-     - -3.339 to 35.222
+     - 25.220
+     - 3.340
+     - -3.340 to 35.220

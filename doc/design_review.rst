@@ -65,7 +65,7 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - high
      - With minimum input delay 0 and about 1.45 ns of insertion at fast, the line and frame start inputs miss hold by about 1.4 ns and the zone port by 0.3 ns, which block budgets counted from the mean arrival would hide.
      - Block port budgets are derived from the chip and timed against the clock pin with the pads' delays, so the block repairs hold at its inputs.
-     - ``blr_core`` sign-off with those budgets (hold met at every corner), and flat timing of the assembled chip: line and frame start hold +1.47 ns at slow and +0.57 ns at fast
+     - ``blr_core`` sign-off with those budgets (hold met at every corner), and flat timing of the assembled chip: line and frame start hold +1.45 ns at slow and +0.56 ns at fast
    * - R11
      - medium
      - Twelve luminance pads and their supplies fill the east edge to its north end, far from the output registers.

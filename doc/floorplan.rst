@@ -144,7 +144,7 @@ A further repair on the extracted block (``make flow-electrical-eco``) takes the
 Each new route brings a few other nets just over the 1.0 ns slew limit at slow in sign-off (5 pins, at most 1.17 ns, after two passes).
 A last pass (``make flow-slew-eco``) repairs those on extracted wires with a margin of 25% and on the new global routes with 30%, and prepares the block for the chip:
 
-* Every input port without a diode gets an ``sg13g2_antennanp`` beside its first cell (``port_diodes.tcl``, also run before global routing in the flow), and the abstract LEF reports the gate and diffusion area that each pin reaches. The chip's antenna check then has data for the pad nets, which add up to 600 um of wire on the chip.
+* Every input port without a diode gets an ``sg13g2_antennanp`` at the core edge next to its pin (``port_diodes.tcl``, also run before global routing in the flow), so that the route from the pin joins it on the pin's own layer, and the abstract LEF reports the gate and diffusion area that each pin reaches. The chip's antenna check then has data for the pad nets, which add up to 600 um of wire on the chip.
 * Decap cells (``sg13g2_decap_8`` and ``_4``) take every gap in the rows that they fit, before detailed routing, since placed later as fill they break the Metal1 spacing rules. They bring the Activ and GatPoly that the chip's global density needs.
 * The block is routed again in full. The detailed router could not take the routed block's own wires back for an incremental route (DRT-1010 on 37 nets and 277,000 shorts and spacing errors in its first pass).
 
@@ -236,5 +236,5 @@ Timing is read with one corner loaded and the mode's sign-off constraints, on th
 
 Detailed routing ends with no router or antenna violation, 1,806,012 um of wire on Metal2 to Metal5, and 56.6% utilization with the SRAMs.
 The figures above are the flow's own, before the electrical ECOs.
-On the adopted block after the slew trim ECO, sign-off reads setup +0.851 ns and hold +0.035 ns over both modes and all corners, with no slew, capacitance or fanout miss, and 56.8% utilization with the SRAMs (cells without fill and decaps).
+On the adopted block after the slew trim ECO, sign-off reads setup +0.847 ns and hold +0.036 ns over both modes and all corners, with no slew, capacitance or fanout miss, and 56.8% utilization with the SRAMs (cells without fill and decaps).
 The worst clock slew at a register or SRAM pin is 129 ps at the typical corner.

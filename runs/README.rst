@@ -250,7 +250,7 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - ``signoff_2.rst``, ``blr_chip_fill_1.rst``
    * - antenna probe 1
      - ``blr_chip``
-     - stricter copy of the kit's antenna deck on the chip GDS: one net, ``spi_mosi``, at 227 against 200; not changed
+     - stricter copy of the kit's antenna deck on the chip GDS: one net, ``spi_mosi``, at 227 against 200; none after the diodes moved to the pins
      -
      -
      -
@@ -258,3 +258,23 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      -
      -
      - ``blr_chip_antenna_1.rst``
+   * - slew trim ECO, diodes at the pins
+     - ``blr_core``
+     - variant ``trim3``, adopted: no electrical miss, strict antenna probe clean
+     - +0.847 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0
+     - 548,990
+     - ``blr_core_eco_3.rst``, ``blr_chip_antenna_1.rst``
+   * - sign-off 4
+     - both
+     - whole ``signoff run --record`` on ``trim3``: ``blr_core`` SIGNOFF PASS (29), ``blr_chip`` SIGNOFF OPEN (29, only the ``tool:`` row)
+     - +0.847 / +1.356 (sign-off)
+     - 0
+     - +0.036 / +0.109 (sign-off)
+     - 0
+     - 0
+     - 548,990
+     - ``signoff_2.rst``

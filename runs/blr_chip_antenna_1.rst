@@ -28,6 +28,26 @@ Its cumulative ratio is 227 against 200, nearly all of it on Metal3, the layer o
 The port diode on that net is joined above Metal3, so this deck does not count it.
 No other net of the chip or the block is reported.
 
-Nothing was changed for it.
-Joining the diode below Metal3 would need the block routed again, and the sign-off check and the kit's own deck both pass.
-The net stays a listed weakness.
+Fix
+---
+
+The port diodes now go to the core edge next to their pins instead of beside the first cell, so that the route from the pin meets the diode on the pin's own layer.
+The slew trim ECO ran again with that change (variant ``trim3``, record blr_core_eco_3), the block passed its whole sign-off run again, and the chip was streamed around it.
+The same probe on the new chip GDS reports no net at all:
+
+.. code-block:: text
+
+   items 0   (antenna3.lyrdb, 15 minutes on one thread)
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip GDS
+     - nets over 200 in the probe
+     - sign-off antenna check
+   * - sign-off 3, diodes beside the first cell
+     - 1 (``spi_mosi``, 227)
+     - pass
+   * - sign-off 4, diodes at the pins
+     - 0
+     - pass

@@ -16,7 +16,7 @@ The pass (``make flow-slew-eco``, ``flow/blr_core/slew_eco.tcl``) does all three
 Fix
 ---
 
-* Extract the final block, then give every input port without a diode one beside its first cell (16 ports, ``port_diodes.tcl``).
+* Extract the final block, then give every input port without a diode one at the core edge next to its pin (16 ports, ``port_diodes.tcl``).
 * Repair slew, capacitance and fanout on extracted wires with a margin of 25% (8 resized, 1 buffer), and hold with the flow's 0.05 ns margin (none found).
 * Remove every signal wire, route globally, repair again on the global routes with a margin of 30% (22 nets over the reduced limit, 10 resized, 6 buffers), route globally again and repair antennas (53, then 10, then 0).
 * Fill every row gap of 2.4 um or more with ``sg13g2_decap_8`` and ``sg13g2_decap_4``, and take the plain fill cells out again, so that detailed routing sees the decaps and the antenna repair after it still finds room for a diode.
@@ -25,7 +25,7 @@ Fix
 Attempts on the way
 -------------------
 
-Seven runs of the script were needed, each stopped by what the one before it showed.
+Eight runs of the script were made, each changed by what the one before it showed.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,10 @@ Seven runs of the script were needed, each stopped by what the one before it sho
    * - complete (scratch variant ``trim``)
      - sign-off: 6 pins over, worst ``u_field_engine/u_lane_clock_gate/u_cell_clone112/SCE`` at 1.086 ns, all on a net whose ``sg13g2_buf_1`` the loop had added on placement estimates after the last repair on global routes
      - the loop removed, since sign-off counts diodes as capacitance and not as fanout
-   * - complete (variant ``trim2``, adopted)
+   * - complete (variant ``trim2``)
+     - sign-off passed; a stricter copy of the kit's antenna deck on the chip GDS then found ``spi_mosi`` at 227 against 200, its port diode beside the first cell and joined above Metal3 (record blr_chip_antenna_1)
+     - port diodes placed at the core edge next to their pins
+   * - complete (variant ``trim3``, adopted)
      - nothing
      -
 
@@ -67,11 +70,14 @@ Sign-off figures, all modes and corners, with sign-off's extraction.
      - before (electrical ECO, 2 passes)
      - ``trim``
      - ``trim2``
+     - ``trim3``
    * - slew over, slow
      - 5, worst 1.173 ns
      - 6, worst 1.086 ns
      - 0
+     - 0
    * - capacitance and fanout over
+     - 0
      - 0
      - 0
      - 0
@@ -79,7 +85,9 @@ Sign-off figures, all modes and corners, with sign-off's extraction.
      - +0.344 / +0.037 ns
      - +0.858 / +0.042 ns
      - +0.851 / +0.035 ns
+     - +0.847 / +0.036 ns
    * - antenna, router violations
+     - 0 / 0
      - 0 / 0
      - 0 / 0
      - 0 / 0
@@ -87,19 +95,23 @@ Sign-off figures, all modes and corners, with sign-off's extraction.
      - none
      - 20,292 / 5,994
      - 20,310 / 5,988
+     - 20,308 / 5,995
    * - Activ / GatPoly in the block
      - 25.7% / 13.9%
      - 28.7% / 16.2%
      - 28.7% / 16.2%
+     - not counted
 
 The run on 6 threads took about 34 minutes for detailed routing and 8 for the script.
-Cells other than fill and decap: 36,649, with 548,992 um2 of area.
+Cells other than fill, decap and SRAMs: 36,649 in ``trim2`` and 36,648 in ``trim3``, with 548,992 um2 of area.
 
-``trim2`` became the block's database (base results), its views were written again, and the chip was streamed around it.
+``trim2`` became the block's database first and passed the whole sign-off run (sign-off 2).
+``trim3``, the same script with the port diodes at the pins, then replaced it: the whole sign-off run passed again (sign-off 4), and the strict antenna probe on the chip found nothing.
+Its views were written again and the chip was streamed around it.
 
 Unchecked
 ---------
 
 The whole sign-off run of ``trim`` passed DRC, LVS, IR drop, power, gate-level simulation, coverage and mutants with the decaps and metal fill in place.
-On ``trim2`` only electrical, slack and antenna were run before adoption; the whole run on the adopted block is in the run table.
+On ``trim2`` and ``trim3`` only electrical, slack and antenna were run before adoption; the whole runs on the adopted blocks are in the run table.
 Why the detailed router cannot read back its own wires was not found, so the pass still routes the whole block, which can move other nets.

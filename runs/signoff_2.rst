@@ -70,3 +70,41 @@ Only the ``tool:`` row of the port layer stays open.
 ``make check-layers`` stands in for it: on the chip's routed database none of the 42 signal nets has wiring above Metal5, and each of the 64 port pins above Metal5 lies on a bond pad.
 Planted with a TopMetal1 wire on a new net, the same check fails.
 Setup slack at the pads is +1.359 ns and hold +0.106 ns in sign-off, which times the block through its Liberty views; flat timing of both levels is in the Trevally-BLR board timing sheet.
+
+Sign-off 4 of both levels
+-------------------------
+
+The slew trim ECO was run again with the port diodes at the pins (variant ``trim3``, records blr_core_eco_3 and blr_chip_antenna_1), and both levels were run whole with ``--record`` on the new block.
+
+.. code-block:: text
+
+   SIGNOFF PASS blr_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN blr_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - sign-off 2 and 3
+     - sign-off 4
+   * - ``blr_core`` setup / hold slack
+     - +0.851 / +0.035 ns
+     - +0.847 / +0.036 ns
+   * - ``blr_core`` IR drop, VDD / VSS
+     - 0.075% / 0.033%
+     - 0.074% / 0.033%
+   * - ``blr_chip`` setup / hold slack
+     - +1.359 / +0.106 ns
+     - +1.356 / +0.109 ns
+   * - ``blr_chip`` IR drop, VDD / VSS
+     - 0.115% / 0.112%
+     - 0.115% / 0.112%
+   * - flat chip timing
+     - 47 passed
+     - 47 passed
+   * - strict antenna probe on the chip GDS
+     - 1 net
+     - none
+
+The project's own checks were run again on this block and chip and all pass: scan shift (39), four-state reset (27), block insertion 2.10 ns and chip insertion 2.84 ns at slow, utilization, TopMetal2 spacing, signal layers, the switching estimate and flat timing (47).
+The board timing sheet carries the flat timing figures of this run.

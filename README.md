@@ -8,24 +8,24 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (slew trim ECO, the adopted block): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
 
-**Status: `blr_core` signed off, `blr_chip` not signed off.** The whole sign-off run of `blr_core` gives SIGNOFF PASS with 29 checks passed, among them timing in both modes at all corners, slew, capacitance and fanout, DRC, LVS, antennas, IR drop, equivalence, gate-level simulation, coverage and mutants, and its figures are recorded in `runs/signoff.csv`. `blr_chip` has a sealed and filled GDS around that block, and its verdict is SIGNOFF OPEN: 29 checks pass, among them DRC with every density rule, LVS, antennas, IR drop, timing and the level check. The one open item, in `signoff/pending`, starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5. `make check-layers` stands in for it: none of the 42 signal nets of the chip is wired above Metal5, and every port pin above Metal5 lies on a bond pad. The same sign-off run reports 0 um of signal wire on TopMetal1 and TopMetal2. A stricter copy of the kit's antenna deck, run once on the chip GDS as a probe, flags one net (`spi_mosi`, cumulative ratio 227 against 200, record blr_chip_antenna_1), which was left as it is. `make signoff` has rebuilt both levels from a clean checkout of an earlier commit in 2 hours 18 minutes, with the same verdicts as the block then adopted (record release_1). The RTL is frozen.
+**Status: `blr_core` signed off, `blr_chip` not signed off.** The whole sign-off run of `blr_core` gives SIGNOFF PASS with 29 checks passed, among them timing in both modes at all corners, slew, capacitance and fanout, DRC, LVS, antennas, IR drop, equivalence, gate-level simulation, coverage and mutants, and its figures are recorded in `runs/signoff.csv`. `blr_chip` has a sealed and filled GDS around that block, and its verdict is SIGNOFF OPEN: 29 checks pass, among them DRC with every density rule, LVS, antennas, IR drop, timing and the level check. The one open item, in `signoff/pending`, starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5. `make check-layers` stands in for it: none of the 42 signal nets of the chip is wired above Metal5, and every port pin above Metal5 lies on a bond pad. The same sign-off run reports 0 um of signal wire on TopMetal1 and TopMetal2. A stricter copy of the kit's antenna deck, run on the chip GDS as a probe, found one net over its limit on the earlier block and none on the adopted one, whose port diodes sit at the pins (record blr_chip_antenna_1). `make signoff` has rebuilt both levels from a clean checkout of an earlier commit in 2 hours 18 minutes, with the same verdicts as the block then adopted (record release_1). The RTL is frozen.
 
 ## Targets
 
-Sign-off figures come from the whole `signoff run` of each level on the adopted block (runs sign-off 2, and sign-off 3 for the chip), with extracted parasitics, one session per mode and corner, and 5% derates.
+Sign-off figures come from the whole `signoff run` of each level on the adopted block (run sign-off 4), with extracted parasitics, one session per mode and corner, and 5% derates.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup +0.851 ns at slow, worst over both modes | `blr_core` sign-off 2 |
-| hold | fast corner, 50 ps uncertainty | +0.035 ns | `blr_core` sign-off 2 |
+| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup +0.847 ns at slow, worst over both modes | `blr_core` sign-off 4 |
+| hold | fast corner, 50 ps uncertainty | +0.036 ns | `blr_core` sign-off 4 |
 | field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
 | line latency | at most 9 cycles | 7 cycles on every checked line | bench `test=workload`, `test=lines` |
-| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.84 ns at slow and 1.24 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block tree 2.10 ns at slow | `make check-insertion-chip`, `make check-insertion` |
-| utilization | die sized for 53% at RTL freeze | 53.0% at sizing (placed cells); 56.8% routed, without fill and decaps | floorplan 1, sign-off 2 |
-| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.07% (VDD) at 21.0 mW; chip 0.11% (VDD and VSS) | sign-off 2, chip sign-off 3 |
+| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.84 ns at slow and 1.25 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block tree 2.10 ns at slow | `make check-insertion-chip`, `make check-insertion` |
+| utilization | die sized for 53% at RTL freeze | 53.0% at sizing (placed cells); 56.8% routed, without fill and decaps | floorplan 1, sign-off 4 |
+| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.07% (VDD) at 21.0 mW; chip 0.11% (VDD and VSS) | sign-off 4 |
 | package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS | chip gds |
-| size | about 31,000 cells, lanes 6 to 10 | 30,628 cells at synthesis with 8 lanes, 36,649 routed without fill and decaps | synth 1, slew trim ECO |
-| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density 36.2% Activ and 18.6% GatPoly over the die | sign-off 2, chip sign-off 3 |
+| size | about 31,000 cells, lanes 6 to 10 | 30,628 cells at synthesis with 8 lanes, 36,648 routed without fill and decaps | synth 1, slew trim ECO |
+| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density 36.2% Activ and 18.6% GatPoly over the die | sign-off 4 |
 | port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data trails `lum_clk` by at least 0.59 ns; figures in the board timing sheet | `make flat-timing` |
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
