@@ -278,3 +278,13 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      - 548,990
      - ``signoff_2.rst``
+   * - release 2
+     - ``blr_core``
+     - ``make signoff`` from a clean checkout (commit b80bc80): every block check passes, record fails (no ``runs/signoff.csv`` at that commit), so the chip did not run
+     - +0.873 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - 548,580
+     - ``release_1.rst``

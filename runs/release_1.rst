@@ -40,4 +40,24 @@ What followed
 
 * The ``spi_miso`` miss is a shift-mode strobe that the tester does not need. Both levels' shift constraints now leave ``spi_miso`` unstrobed, like ``lum_clk``.
 * The slew misses, the chip's antenna data and the chip's density led to the slew trim ECO (record blr_core_eco_3) and the fill of record blr_chip_fill_1.
-* A second run of ``make signoff`` on the commit with those changes was started in the same way.
+
+Second run
+----------
+
+``make signoff`` ran again in the same way on a fresh clone of commit b80bc80, which has the slew trim ECO (with the port diodes still beside the first cell) and the fill over the whole free die.
+The main flow now places the port diodes before global routing (``19 input ports got a diode``), and the slew trim ECO ran after the two electrical passes.
+It reached the block's sign-off run in 2 hours 23 minutes, with other runs sharing the machine.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 326 s
+   PASS  drc          3 of 3 items passed, 1264 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for blr_core: run once with --record, and commit it
+   SIGNOFF FAIL blr_core (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the rebuilt block passed: setup +0.873 ns, hold +0.026 ns, no slew, capacitance or fanout miss, DRC, LVS, antennas and IR drop.
+Only the record check failed, because ``runs/signoff.csv`` was first committed after that commit.
+Its figures lie within the 2% of the figures now recorded (cell area 548,580 against 548,990 um2, wire 1,814,100 against 1,816,400 um, setup slack 0.026 ns apart against 0.2 ns).
+A FAIL verdict stops ``make signoff``, so the chip and the project's scripts did not run in this pass.
+A run on the final commit of the session was not started, since it would not have ended within the session.

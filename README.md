@@ -8,7 +8,7 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (slew trim ECO, the adopted block): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
 
-**Status: `blr_core` signed off, `blr_chip` not signed off.** The whole sign-off run of `blr_core` gives SIGNOFF PASS with 29 checks passed, among them timing in both modes at all corners, slew, capacitance and fanout, DRC, LVS, antennas, IR drop, equivalence, gate-level simulation, coverage and mutants, and its figures are recorded in `runs/signoff.csv`. `blr_chip` has a sealed and filled GDS around that block, and its verdict is SIGNOFF OPEN: 29 checks pass, among them DRC with every density rule, LVS, antennas, IR drop, timing and the level check. The one open item, in `signoff/pending`, starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5. `make check-layers` stands in for it: none of the 42 signal nets of the chip is wired above Metal5, and every port pin above Metal5 lies on a bond pad. The same sign-off run reports 0 um of signal wire on TopMetal1 and TopMetal2. A stricter copy of the kit's antenna deck, run on the chip GDS as a probe, found one net over its limit on the earlier block and none on the adopted one, whose port diodes sit at the pins (record blr_chip_antenna_1). `make signoff` has rebuilt both levels from a clean checkout of an earlier commit in 2 hours 18 minutes, with the same verdicts as the block then adopted (record release_1). The RTL is frozen.
+**Status: `blr_core` signed off, `blr_chip` not signed off.** The whole sign-off run of `blr_core` gives SIGNOFF PASS with 29 checks passed, among them timing in both modes at all corners, slew, capacitance and fanout, DRC, LVS, antennas, IR drop, equivalence, gate-level simulation, coverage and mutants, and its figures are recorded in `runs/signoff.csv`. `blr_chip` has a sealed and filled GDS around that block, and its verdict is SIGNOFF OPEN: 29 checks pass, among them DRC with every density rule, LVS, antennas, IR drop, timing and the level check. The one open item, in `signoff/pending`, starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5. `make check-layers` stands in for it: none of the 42 signal nets of the chip is wired above Metal5, and every port pin above Metal5 lies on a bond pad. The same sign-off run reports 0 um of signal wire on TopMetal1 and TopMetal2. A stricter copy of the kit's antenna deck, run on the chip GDS as a probe, found one net over its limit on the earlier block and none on the adopted one, whose port diodes sit at the pins (record blr_chip_antenna_1). `make signoff` has rebuilt both levels from a clean checkout of an earlier commit in 2 hours 18 minutes, with the same verdicts as the block then adopted, and rebuilt `blr_core` with the slew trim ECO from a later one in 2 hours 23 minutes to a block that passes every check but the record, which that commit did not have yet (record release_1). The RTL is frozen.
 
 ## Targets
 
