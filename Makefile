@@ -197,22 +197,28 @@ ci:
 # FULL SIGN-OFF
 # Rebuilds both levels from the RTL to GDS, ECOs included, then runs the sign-off
 # command on each level and the project's own checks. It takes hours. The electrical
-# ECO runs twice and the slew trim once, as they did for the adopted block.
+# ECO runs twice and the slew trim once, as they did for the adopted block. A FAIL
+# verdict of one level is noted and the run goes on, so that the chip and the scripts
+# still show their own misses; make signoff then fails at the end.
+SIGNOFF_FAILED := $(abspath $(BUILD_DIR))/signoff.failed
+
 .PHONY: signoff signoff-core signoff-chip signoff-scripts
 signoff: signoff-core signoff-chip signoff-scripts
+	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: FAIL in $$(cat $(SIGNOFF_FAILED))"; exit 1; }
 
 signoff-core:
+	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory flow-hold-eco
 	$(MAKE) --no-print-directory flow-electrical-eco
 	$(MAKE) --no-print-directory flow-electrical-eco
 	$(MAKE) --no-print-directory flow-slew-eco
 	$(MAKE) --no-print-directory flow-abstract
-	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS) || echo blr_core >> $(SIGNOFF_FAILED)
 
 signoff-chip: signoff-core
 	$(MAKE) --no-print-directory chip-gds
-	signoff run signoff/blr_chip.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/blr_chip.toml -j $(SIGNOFF_JOBS) || echo blr_chip >> $(SIGNOFF_FAILED)
 
 signoff-scripts: signoff-chip
 	$(MAKE) --no-print-directory -k check-scan check-xreset check-insertion check-insertion-chip \

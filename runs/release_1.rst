@@ -59,5 +59,5 @@ It reached the block's sign-off run in 2 hours 23 minutes, with other runs shari
 Every check of the rebuilt block passed: setup +0.873 ns, hold +0.026 ns, no slew, capacitance or fanout miss, DRC, LVS, antennas and IR drop.
 Only the record check failed, because ``runs/signoff.csv`` was first committed after that commit.
 Its figures lie within the 2% of the figures now recorded (cell area 548,580 against 548,990 um2, wire 1,814,100 against 1,816,400 um, setup slack 0.026 ns apart against 0.2 ns).
-A FAIL verdict stops ``make signoff``, so the chip and the project's scripts did not run in this pass.
+A FAIL verdict stopped ``make signoff``, so the chip and the project's scripts did not run in this pass. ``make signoff`` now notes a level's FAIL, goes on with the chip and the scripts, and fails at the end.
 A run on the final commit of the session was not started, since it would not have ended within the session.
