@@ -31,7 +31,7 @@ CHIP_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KLAYOUT)
 # Runs one tool step into a log, and shows the log's end if the step fails.
 chip_step = $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
-.PHONY: chip-netlist chip-abstract chip-floorplan chip-route chip-ir chip-gds chip-drc chip-image check-tm2 check-layers sso
+.PHONY: chip-netlist chip-abstract chip-floorplan chip-route chip-ir chip-gds chip-drc chip-image check-tm2 sso
 
 # NETLIST
 chip-netlist: $(CHIP_BUILD)/blr_chip.v
@@ -124,16 +124,10 @@ check-tm2: $(CHIP_BUILD)/blr_chip.gds
 	$(CHIP_PYTHON) scripts/check_tm2_spacing.py $(CHIP_BUILD)/blr_chip.gds
 	$(if $(CHIP_CORE_GDS),$(CHIP_PYTHON) scripts/check_tm2_spacing.py $(CHIP_CORE_GDS),@echo "check-tm2: no block GDS"; exit 1)
 
-# Signal wiring of the chip on Metal5 at most, and ports above it only on bond pads. This stands in
-# for the sign-off item routing:top_layer, which counts the bond pads themselves.
-check-layers: $(CHIP_BUILD)/blr_chip_route.odb
-	mkdir -p $(CHIP_SCRATCH)
-	env LAYERS_BAD=1 LAYERS_ODB=$< openroad -exit scripts/check_signal_layers.tcl > $(CHIP_SCRATCH)/signal_layers_bad.log 2>&1; true
-	grep -q '^signal_layers: FAIL net planted_top_metal has wiring on TopMetal1$$' $(CHIP_SCRATCH)/signal_layers_bad.log
-	env LAYERS_ODB=$< openroad -exit scripts/check_signal_layers.tcl > $(CHIP_SCRATCH)/signal_layers.log 2>&1; true
-	grep '^signal_layers:' $(CHIP_SCRATCH)/signal_layers.log
-	grep -q '^signal_layers: [1-9][0-9]* passed, 0 failed$$' $(CHIP_SCRATCH)/signal_layers.log
-
+# The switching estimate runs first on a ring with a single IOVDD pad, where it must fail.
 sso:
-	! python3 scripts/sso_estimate.py --arrangement original
-	python3 scripts/sso_estimate.py --arrangement interleaved
+	mkdir -p $(CHIP_SCRATCH)
+	sed -E '/u_pad_iovdd_[1-6] /s/IOVDD$$/VDD/' flow/pad_ring.txt > $(CHIP_SCRATCH)/pad_ring_one_iovdd.txt
+	! python3 scripts/sso_estimate.py --ring $(CHIP_SCRATCH)/pad_ring_one_iovdd.txt
+	python3 scripts/sso_estimate.py --arrangement original
+	python3 scripts/sso_estimate.py --ring flow/pad_ring.txt

@@ -5,8 +5,10 @@ cells = 140
 [limits]
 ir_drop_pct = 1.0
 
+# The chip's ports are the kit's bond pads, drawn on TopMetal2. Signal wiring stays on Metal1 to Metal5,
+# which the two wire length goals below hold.
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -96,3 +98,24 @@ max = 46500
 [[goal]]
 figure = "bench_line_latency_cycles"
 max = 9
+
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0
+
+# Outline at RTL freeze: a square die of 2,180 um around the block sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4752400
+
+[[goal]]
+figure = "die_width_um"
+max = 2180
+
+[[goal]]
+figure = "die_height_um"
+max = 2180

@@ -62,3 +62,8 @@ max = 46500
 [[goal]]
 figure = "bench_line_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: 1,432.32 x 1,436.40 um, a core sized for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2057400
