@@ -16,9 +16,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Shift selects tcon_clk in the clock muxes, bypasses the reset synchronizers and opens the clock gates.
+# test_mode selects tcon_clk in the clock muxes and bypasses the reset synchronizers. scan_en is left free, so
+# this one mode times both the shift cycles and the capture cycle between them. In capture every crossing
+# between the core, zone and SPI domains becomes a path between two branches of one tree, which the
+# functional mode leaves asynchronous and only this mode checks for hold.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The block's timing view cannot see its clock muxes, so the unused functional clocks are held low here, as the
 # tester holds them in shift.
@@ -37,7 +39,7 @@ set_max_transition 4.0 [current_design]
 # SCAN CHAINS
 # Chain i enters on zone_data[i] and leaves on lum_data[i]. The tester drives every input 10 ns after the rising
 # edge of tcon_clk and strobes every output 10 ns before the next one, a quarter of the period each.
-set tester_inputs [get_ports {tcon_line_start tcon_frame_start zone_valid zone_data[*] spi_cs_n spi_mosi}]
+set tester_inputs [get_ports {tcon_line_start tcon_frame_start zone_valid zone_data[*] spi_cs_n spi_mosi scan_en}]
 set_input_delay -clock scan_clk -max 10 $tester_inputs
 set_input_delay -clock scan_clk -min 0 $tester_inputs
 

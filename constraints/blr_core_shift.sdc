@@ -16,9 +16,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Shift selects tcon_clk in the clock muxes, bypasses the reset synchronizers and opens the clock gates.
+# test_mode selects tcon_clk in the clock muxes and bypasses the reset synchronizers. scan_en is left free, so
+# this one mode times both the shift cycles and the capture cycle between them. In capture every crossing
+# between the core, zone and SPI domains becomes a path between two branches of one tree, which the
+# functional mode leaves asynchronous and only this mode checks for hold.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ELECTRICAL
 set_max_fanout 8 [current_design]
@@ -36,7 +38,7 @@ if {![info exists ::timing_view] || !$::timing_view} {
 # SCAN CHAINS
 # Chain i enters on zone_data[i] and leaves on lum_data[i]. The tester drives and strobes every other port with
 # the same timing, 10 ns at the chip pins, to which the pads, the chip wiring and the clock pad are added.
-set tester_inputs [get_ports {tcon_line_start tcon_frame_start zone_valid zone_data[*] spi_cs_n spi_mosi}]
+set tester_inputs [get_ports {tcon_line_start tcon_frame_start zone_valid zone_data[*] spi_cs_n spi_mosi scan_en}]
 set_input_delay -clock scan_clk -max 11.35 $tester_inputs
 set_input_delay -clock scan_clk -min -0.25 $tester_inputs
 

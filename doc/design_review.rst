@@ -3,7 +3,7 @@ Trevally-BLR design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it.
 R1 to R11 come from the first round, on ordinary operation, on limits, errors and mode changes, and on budgets.
-R12 to R14 come from a second round on the plan, in which nothing was run.
+R12 to R15 come from a second round on the plan, in which nothing was run.
 Every finding below was fixed in the plan, and the last column names the test or run that covers it.
 The bench runs are ``+test=NAME`` runs of the top-level testbench.
 
@@ -86,3 +86,8 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - One IOVDD pad serves 22 fast outputs on the south and east edges, so a simultaneous transition of most outputs can dip the I/O supply by several hundred millivolts through one bond wire.
      - Two IOVDD and two IOVSS pads move from the west edge into the east edge among the luminance pads, and the east edge's two VDD and two VSS pads move to the west edge, so the 22 outputs have three IOVDD and four IOVSS pads beside them. Group sizes and signal positions are unchanged.
      - pad list, and the simultaneous-switching estimate with 2 nH a lead (``make sso``): 0.22 V against 0.65 V before, bound 0.33 V
+   * - R15
+     - high
+     - The shift constraints held ``scan_en`` at 1, so no mode timed the capture cycle. In capture (``test_mode`` 1, ``scan_en`` 0) the clock muxes put the zone and SPI domains on ``tcon_clk``, and every crossing becomes a path between two branches of one tree. A crossing whose capture branch is later than its launch branch by more than its data path fails hold, so good dies fail their capture patterns while both modes sign off clean.
+     - ``scan_en`` is left free in the shift constraints of both levels, with ``test_mode`` at 1, so one mode times shift and capture. The flow repairs hold in that mode as well as in func, at both corners, in one database.
+     - sign-off of the shift mode on both levels, setup and hold at slow and fast

@@ -37,7 +37,7 @@ stage = "layout"
 reason = "scan flops replace every flop of the block after synthesis and are stitched into eight chains from zone_data to the lum_data output registers"
 
 [[timing.port]]
-name = ["zone_data*", "zone_valid", "tcon_line_start", "tcon_frame_start", "spi_mosi", "spi_cs_n"]
+name = ["zone_data*", "zone_valid", "tcon_line_start", "tcon_frame_start", "spi_mosi", "spi_cs_n", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 

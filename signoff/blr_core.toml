@@ -54,7 +54,7 @@ modes = ["func"]
 output_ns = [-1.35, 4.65]
 
 [[timing.port]]
-name = ["zone_data*", "zone_valid", "tcon_line_start", "tcon_frame_start", "spi_mosi", "spi_cs_n"]
+name = ["zone_data*", "zone_valid", "tcon_line_start", "tcon_frame_start", "spi_mosi", "spi_cs_n", "scan_en"]
 modes = ["shift"]
 input_ns = [-0.25, 11.35]
 
