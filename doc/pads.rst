@@ -5,7 +5,8 @@ Trevally-BLR pad ring
 The ring holds 42 signal pads, 8 core supply pads (4 VDD, 4 VSS) and 14 I/O supply pads (7 IOVDD, 7 IOVSS).
 The chip has no logic of its own beyond the pads.
 
-The pads of each edge serve the block pins on the same edge, so the wires between them run only in the channel between the pad ring and the block.
+One table, ``flow/pad_ring.txt``, gives every pad's edge and centre.
+The chip's floorplan places the pads from it, and the block's pin placement puts each signal pin opposite its pad's centre, so every wire between a pad and the block crosses the channel straight.
 The grouping by edge follows the Trevally-BLR design review (R11 and R14).
 
 Pad cells
@@ -47,11 +48,11 @@ Edges
      - signals
      - supplies
    * - south
-     - ``tcon_frame_start``, ``tcon_line_start``, ``tcon_clk``, ``lum_clk``, ``lum_valid``, ``lum_data[9:0]``
-     - 1 IOVSS
+     - ``tcon_frame_start``, ``tcon_clk``, ``tcon_line_start``, ``lum_clk``, ``lum_valid``, ``lum_data[7:0]``
+     - 1 IOVDD, 2 IOVSS
    * - east
-     - ``lum_data[19:10]``
-     - 3 IOVDD, 3 IOVSS
+     - ``lum_data[19:8]``
+     - 2 IOVDD, 2 IOVSS
    * - north
      - ``zone_clk``, ``zone_valid``, ``zone_data[7:0]``
      - 1 VDD, 1 VSS, 2 IOVDD, 2 IOVSS
@@ -59,100 +60,99 @@ Edges
      - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``, ``test_mode``, ``scan_en``
      - 3 VDD, 3 VSS, 2 IOVDD, 1 IOVSS
 
-Each edge has 16 pads, and the four edges give 42 signal pads and 22 supply pads.
-Within an edge the signals keep the order of the block pins they face, so no two wires cross.
-The pads are spread evenly while the block pins are 50 um apart, so wires run from 70 to 840 um.
-``tcon_clk`` is the third pad from the west although its pin is in the middle of the block's south edge, and its wire is 577 um long.
+Each edge has 16 pads on a 95 um pitch, the first centred 375 um from the die's south-west corner.
+The south edge holds 13 TCON signals and three I/O supply pads, so ``lum_data[9:8]`` go round the corner to the east edge, whose 12 luminance pads and four I/O supply pads fill it.
+``tcon_clk`` is the eighth pad of the south edge, 50 um west of the die's middle, between the two line and frame start inputs, which switch once a line at most.
+The block's clock pin faces it, so its chip wire only crosses the channel.
+Block pins within 20 um of a block corner keep that distance, which bends the wires of the two corner pads of the south edge and the northernmost east pad by up to 20 um.
 
 Bond order
 ----------
 
 Lead 1 is the westernmost pad of the south edge, and the leads count counter-clockwise seen from above the die: the south edge west to east, the east edge south to north, the north edge east to west and the west edge north to south.
 The package's lead 1 mark goes at the south-west corner.
+Centres are in um along the edge from the die's south-west corner.
 
-====  =====  ======================  ===================  ====================
-lead  edge   instance                cell                 net
-====  =====  ======================  ===================  ====================
-1     south  u_pad_tcon_frame_start  sg13g2_IOPadIn       ``tcon_frame_start``
-2     south  u_pad_tcon_line_start   sg13g2_IOPadIn       ``tcon_line_start``
-3     south  u_pad_tcon_clk          sg13g2_IOPadIn       ``tcon_clk``
-4     south  u_pad_lum_clk           sg13g2_IOPadOut16mA  ``lum_clk``
-5     south  u_pad_lum_valid         sg13g2_IOPadOut16mA  ``lum_valid``
-6     south  u_pad_lum_data_0        sg13g2_IOPadOut16mA  ``lum_data[0]``
-7     south  u_pad_lum_data_1        sg13g2_IOPadOut16mA  ``lum_data[1]``
-8     south  u_pad_lum_data_2        sg13g2_IOPadOut16mA  ``lum_data[2]``
-9     south  u_pad_lum_data_3        sg13g2_IOPadOut16mA  ``lum_data[3]``
-10    south  u_pad_lum_data_4        sg13g2_IOPadOut16mA  ``lum_data[4]``
-11    south  u_pad_iovss_0           sg13g2_IOPadIOVss    IOVSS
-12    south  u_pad_lum_data_5        sg13g2_IOPadOut16mA  ``lum_data[5]``
-13    south  u_pad_lum_data_6        sg13g2_IOPadOut16mA  ``lum_data[6]``
-14    south  u_pad_lum_data_7        sg13g2_IOPadOut16mA  ``lum_data[7]``
-15    south  u_pad_lum_data_8        sg13g2_IOPadOut16mA  ``lum_data[8]``
-16    south  u_pad_lum_data_9        sg13g2_IOPadOut16mA  ``lum_data[9]``
-17    east   u_pad_lum_data_10       sg13g2_IOPadOut16mA  ``lum_data[10]``
-18    east   u_pad_iovss_1           sg13g2_IOPadIOVss    IOVSS
-19    east   u_pad_lum_data_11       sg13g2_IOPadOut16mA  ``lum_data[11]``
-20    east   u_pad_lum_data_12       sg13g2_IOPadOut16mA  ``lum_data[12]``
-21    east   u_pad_iovdd_0           sg13g2_IOPadIOVdd    IOVDD
-22    east   u_pad_lum_data_13       sg13g2_IOPadOut16mA  ``lum_data[13]``
-23    east   u_pad_lum_data_14       sg13g2_IOPadOut16mA  ``lum_data[14]``
-24    east   u_pad_iovss_4           sg13g2_IOPadIOVss    IOVSS
-25    east   u_pad_lum_data_15       sg13g2_IOPadOut16mA  ``lum_data[15]``
-26    east   u_pad_lum_data_16       sg13g2_IOPadOut16mA  ``lum_data[16]``
-27    east   u_pad_iovdd_3           sg13g2_IOPadIOVdd    IOVDD
-28    east   u_pad_lum_data_17       sg13g2_IOPadOut16mA  ``lum_data[17]``
-29    east   u_pad_lum_data_18       sg13g2_IOPadOut16mA  ``lum_data[18]``
-30    east   u_pad_iovss_5           sg13g2_IOPadIOVss    IOVSS
-31    east   u_pad_lum_data_19       sg13g2_IOPadOut16mA  ``lum_data[19]``
-32    east   u_pad_iovdd_4           sg13g2_IOPadIOVdd    IOVDD
-33    north  u_pad_iovss_3           sg13g2_IOPadIOVss    IOVSS
-34    north  u_pad_vss_2             sg13g2_IOPadVss      VSS
-35    north  u_pad_iovdd_2           sg13g2_IOPadIOVdd    IOVDD
-36    north  u_pad_zone_data_7       sg13g2_IOPadIn       ``zone_data[7]``
-37    north  u_pad_zone_data_6       sg13g2_IOPadIn       ``zone_data[6]``
-38    north  u_pad_zone_data_5       sg13g2_IOPadIn       ``zone_data[5]``
-39    north  u_pad_zone_data_4       sg13g2_IOPadIn       ``zone_data[4]``
-40    north  u_pad_zone_data_3       sg13g2_IOPadIn       ``zone_data[3]``
-41    north  u_pad_zone_data_2       sg13g2_IOPadIn       ``zone_data[2]``
-42    north  u_pad_zone_data_1       sg13g2_IOPadIn       ``zone_data[1]``
-43    north  u_pad_zone_data_0       sg13g2_IOPadIn       ``zone_data[0]``
-44    north  u_pad_zone_valid        sg13g2_IOPadIn       ``zone_valid``
-45    north  u_pad_zone_clk          sg13g2_IOPadIn       ``zone_clk``
-46    north  u_pad_iovdd_1           sg13g2_IOPadIOVdd    IOVDD
-47    north  u_pad_vdd_2             sg13g2_IOPadVdd      VDD
-48    north  u_pad_iovss_2           sg13g2_IOPadIOVss    IOVSS
-49    west   u_pad_vss_3             sg13g2_IOPadVss      VSS
-50    west   u_pad_vdd_3             sg13g2_IOPadVdd      VDD
-51    west   u_pad_iovdd_6           sg13g2_IOPadIOVdd    IOVDD
-52    west   u_pad_spi_sclk          sg13g2_IOPadIn       ``spi_sclk``
-53    west   u_pad_spi_cs_n          sg13g2_IOPadIn       ``spi_cs_n``
-54    west   u_pad_spi_mosi          sg13g2_IOPadIn       ``spi_mosi``
-55    west   u_pad_spi_miso          sg13g2_IOPadOut16mA  ``spi_miso``
-56    west   u_pad_iovdd_5           sg13g2_IOPadIOVdd    IOVDD
-57    west   u_pad_vss_1             sg13g2_IOPadVss      VSS
-58    west   u_pad_vdd_1             sg13g2_IOPadVdd      VDD
-59    west   u_pad_rst_n             sg13g2_IOPadIn       ``rst_n``
-60    west   u_pad_test_mode         sg13g2_IOPadIn       ``test_mode``
-61    west   u_pad_scan_en           sg13g2_IOPadIn       ``scan_en``
-62    west   u_pad_iovss_6           sg13g2_IOPadIOVss    IOVSS
-63    west   u_pad_vss_0             sg13g2_IOPadVss      VSS
-64    west   u_pad_vdd_0             sg13g2_IOPadVdd      VDD
-====  =====  ======================  ===================  ====================
+====  =====  ======  ======================  ===================  ====================
+lead  edge   centre  instance                cell                 net
+====  =====  ======  ======================  ===================  ====================
+1     south  375     u_pad_lum_data_0        sg13g2_IOPadOut16mA  ``lum_data[0]``
+2     south  470     u_pad_lum_data_1        sg13g2_IOPadOut16mA  ``lum_data[1]``
+3     south  565     u_pad_iovss_1           sg13g2_IOPadIOVss    IOVSS
+4     south  660     u_pad_lum_data_2        sg13g2_IOPadOut16mA  ``lum_data[2]``
+5     south  755     u_pad_lum_data_3        sg13g2_IOPadOut16mA  ``lum_data[3]``
+6     south  850     u_pad_iovdd_0           sg13g2_IOPadIOVdd    IOVDD
+7     south  945     u_pad_tcon_frame_start  sg13g2_IOPadIn       ``tcon_frame_start``
+8     south  1040    u_pad_tcon_clk          sg13g2_IOPadIn       ``tcon_clk``
+9     south  1135    u_pad_tcon_line_start   sg13g2_IOPadIn       ``tcon_line_start``
+10    south  1230    u_pad_iovss_0           sg13g2_IOPadIOVss    IOVSS
+11    south  1325    u_pad_lum_clk           sg13g2_IOPadOut16mA  ``lum_clk``
+12    south  1420    u_pad_lum_valid         sg13g2_IOPadOut16mA  ``lum_valid``
+13    south  1515    u_pad_lum_data_4        sg13g2_IOPadOut16mA  ``lum_data[4]``
+14    south  1610    u_pad_lum_data_5        sg13g2_IOPadOut16mA  ``lum_data[5]``
+15    south  1705    u_pad_lum_data_6        sg13g2_IOPadOut16mA  ``lum_data[6]``
+16    south  1800    u_pad_lum_data_7        sg13g2_IOPadOut16mA  ``lum_data[7]``
+17    east   375     u_pad_lum_data_8        sg13g2_IOPadOut16mA  ``lum_data[8]``
+18    east   470     u_pad_iovdd_3           sg13g2_IOPadIOVdd    IOVDD
+19    east   565     u_pad_lum_data_9        sg13g2_IOPadOut16mA  ``lum_data[9]``
+20    east   660     u_pad_lum_data_10       sg13g2_IOPadOut16mA  ``lum_data[10]``
+21    east   755     u_pad_iovss_4           sg13g2_IOPadIOVss    IOVSS
+22    east   850     u_pad_lum_data_11       sg13g2_IOPadOut16mA  ``lum_data[11]``
+23    east   945     u_pad_lum_data_12       sg13g2_IOPadOut16mA  ``lum_data[12]``
+24    east   1040    u_pad_lum_data_13       sg13g2_IOPadOut16mA  ``lum_data[13]``
+25    east   1135    u_pad_iovdd_4           sg13g2_IOPadIOVdd    IOVDD
+26    east   1230    u_pad_lum_data_14       sg13g2_IOPadOut16mA  ``lum_data[14]``
+27    east   1325    u_pad_lum_data_15       sg13g2_IOPadOut16mA  ``lum_data[15]``
+28    east   1420    u_pad_lum_data_16       sg13g2_IOPadOut16mA  ``lum_data[16]``
+29    east   1515    u_pad_iovss_5           sg13g2_IOPadIOVss    IOVSS
+30    east   1610    u_pad_lum_data_17       sg13g2_IOPadOut16mA  ``lum_data[17]``
+31    east   1705    u_pad_lum_data_18       sg13g2_IOPadOut16mA  ``lum_data[18]``
+32    east   1800    u_pad_lum_data_19       sg13g2_IOPadOut16mA  ``lum_data[19]``
+33    north  1800    u_pad_iovss_3           sg13g2_IOPadIOVss    IOVSS
+34    north  1705    u_pad_vss_2             sg13g2_IOPadVss      VSS
+35    north  1610    u_pad_iovdd_2           sg13g2_IOPadIOVdd    IOVDD
+36    north  1515    u_pad_zone_data_7       sg13g2_IOPadIn       ``zone_data[7]``
+37    north  1420    u_pad_zone_data_6       sg13g2_IOPadIn       ``zone_data[6]``
+38    north  1325    u_pad_zone_data_5       sg13g2_IOPadIn       ``zone_data[5]``
+39    north  1230    u_pad_zone_data_4       sg13g2_IOPadIn       ``zone_data[4]``
+40    north  1135    u_pad_zone_data_3       sg13g2_IOPadIn       ``zone_data[3]``
+41    north  1040    u_pad_zone_data_2       sg13g2_IOPadIn       ``zone_data[2]``
+42    north  945     u_pad_zone_data_1       sg13g2_IOPadIn       ``zone_data[1]``
+43    north  850     u_pad_zone_data_0       sg13g2_IOPadIn       ``zone_data[0]``
+44    north  755     u_pad_zone_valid        sg13g2_IOPadIn       ``zone_valid``
+45    north  660     u_pad_zone_clk          sg13g2_IOPadIn       ``zone_clk``
+46    north  565     u_pad_iovdd_1           sg13g2_IOPadIOVdd    IOVDD
+47    north  470     u_pad_vdd_2             sg13g2_IOPadVdd      VDD
+48    north  375     u_pad_iovss_2           sg13g2_IOPadIOVss    IOVSS
+49    west   1800    u_pad_vss_3             sg13g2_IOPadVss      VSS
+50    west   1705    u_pad_vdd_3             sg13g2_IOPadVdd      VDD
+51    west   1610    u_pad_iovdd_6           sg13g2_IOPadIOVdd    IOVDD
+52    west   1515    u_pad_spi_sclk          sg13g2_IOPadIn       ``spi_sclk``
+53    west   1420    u_pad_spi_cs_n          sg13g2_IOPadIn       ``spi_cs_n``
+54    west   1325    u_pad_spi_mosi          sg13g2_IOPadIn       ``spi_mosi``
+55    west   1230    u_pad_spi_miso          sg13g2_IOPadOut16mA  ``spi_miso``
+56    west   1135    u_pad_iovdd_5           sg13g2_IOPadIOVdd    IOVDD
+57    west   1040    u_pad_vss_1             sg13g2_IOPadVss      VSS
+58    west   945     u_pad_vdd_1             sg13g2_IOPadVdd      VDD
+59    west   850     u_pad_rst_n             sg13g2_IOPadIn       ``rst_n``
+60    west   755     u_pad_test_mode         sg13g2_IOPadIn       ``test_mode``
+61    west   660     u_pad_scan_en           sg13g2_IOPadIn       ``scan_en``
+62    west   565     u_pad_iovss_6           sg13g2_IOPadIOVss    IOVSS
+63    west   470     u_pad_vss_0             sg13g2_IOPadVss      VSS
+64    west   375     u_pad_vdd_0             sg13g2_IOPadVdd      VDD
+====  =====  ======  ======================  ===================  ====================
 
 Supplies
 --------
 
-* The 22 luminance outputs (``lum_clk``, ``lum_valid``, ``lum_data[19:0]``) switch together on every ``lum_clk`` edge, so the I/O supply pads go among them.
-  The east edge interleaves its 3 IOVDD and 3 IOVSS pads with the 10 outputs, and every east output has a supply pad as a neighbour.
-  The south IOVSS pad sits between ``lum_data[4]`` and ``lum_data[5]``, in the middle of the 12 south outputs.
-* The south edge has no IOVDD pad, because its 15 signals and one supply fill it.
-  The south outputs draw their rising current along the pad ring's IOVDD rail from the east edge, whose nearest IOVDD pad is the fifth pad from the south-east corner.
+* The 23 outputs (``lum_clk``, ``lum_valid``, ``lum_data[19:0]`` and ``spi_miso``) can switch together on a ``lum_clk`` edge, so I/O supply pads sit among them on both edges that carry them.
+  The south edge has IOVSS between ``lum_data[1]`` and ``lum_data[2]``, IOVDD next to ``lum_data[3]``, and IOVSS between ``tcon_line_start`` and ``lum_clk``.
+  The east edge interleaves two IOVDD and two IOVSS pads with its 12 outputs, and no output there is more than three pads from a supply pad.
 * The core supply pads sit on the north and west edges only, 4 pairs for a block that is fed over its TopMetal1 straps from a core ring.
   The west edge spreads its 3 pairs over the bottom, middle and top of the edge.
 * The north edge puts its supply pads in two groups of three at its ends, so ``zone_clk`` has an IOVDD pad as its western neighbour.
 * ``spi_miso``, the only output on the west edge, has an IOVDD pad beside it.
-* Pads are spread evenly at a 95 um pitch, so every pad has at least 15 um of I/O filler on both sides.
-  Some of the kit's supply pads break its layout rules where they abut another pad.
+* Every pad has at least 15 um of I/O filler on both sides, because some of the kit's supply pads break its layout rules where they abut another pad.
 
 Scan
 ----
@@ -165,11 +165,16 @@ Chain i (0 to 7) takes its scan input from ``zone_data[i]`` on the north edge an
 Simultaneous switching
 ----------------------
 
-We estimate the supply bounce when all 22 luminance outputs switch in the same direction at once.
+We estimate the bounce on the I/O supplies when all 23 outputs switch in the same direction at once.
 Each output charges or discharges 10 pF with a triangular current pulse whose length matches the pad's 10 to 90 % edge from the I/O Liberty (the edge is 0.553 of the pulse length).
 The pulse peaks at 2 C V / T after T / 2, which gives the current slope.
-The outputs share the bond wires and leads of the IOVDD pads (rising edges) or IOVSS pads (falling edges) on the south and east edges, and the bounce is the slope of their summed current through the parallel lead inductance.
-``scripts/sso_estimate.py`` holds the figures and fails when any bounce exceeds the bound.
+
+A rising output draws its current from the IOVDD rail and a falling one returns it to the IOVSS rail.
+Both rails run round the whole ring through the pads, the I/O fillers and the corner cells, and reach the package only at the supply pads of their net.
+We split the current of each output among those pads with a resistive network of the rail round the ring, in which each supply pad is tied to the package through 0.1 ohm of bond wire and lead.
+The bounce of a pad is its lead inductance times the sum of its shares of the outputs' current slopes.
+``scripts/sso_estimate.py`` reads the ring from the pad table, solves the network for both rails and fails when any pad exceeds the bound at either corner.
+``make sso`` first runs it on a copy of the table in which six of the seven IOVDD pads are core supply pads, where it must fail (0.68 V on the south edge's IOVDD pad).
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +185,8 @@ The outputs share the bond wires and leads of the IOVDD pads (rising edges) or I
      - 10 pF
    * - inductance of one supply lead with its bond wire
      - 2 nH
+   * - resistance of one supply lead with its bond wire, for the split
+     - 0.1 ohm
    * - bound on the bounce
      - 0.33 V (10 % of 3.3 V)
    * - rise, fall at typical (3.3 V)
@@ -187,33 +194,104 @@ The outputs share the bond wires and leads of the IOVDD pads (rising edges) or I
    * - rise, fall at fast (3.6 V)
      - 1.730 ns, 1.614 ns
 
-The fast corner, with the steepest edges, sets the result.
+The rails are the bands of the supply pins of the kit's pad cells, and the kit's GDS shows the same bands in the pad cells, in the 5, 10 and 20 um fillers and in the corner cell.
+Metal3 to TopMetal2 run in parallel and are joined by vias in every pad cell.
+We take the maximum sheet resistances of the kit's technology LEF: 103 mohm on Metal3 to Metal5, 21 mohm on TopMetal1 and 14.5 mohm on TopMetal2.
+A corner cell turns each band through an L of 2 (180 - d) um, where d is the depth of the band's centre, and we leave out the cell's 45 degree chamfer.
 
 .. list-table::
    :header-rows: 1
 
-   * - arrangement
-     - IOVDD, IOVSS pads among the outputs
-     - outputs per pad
+   * - rail
+     - Metal3 to TopMetal1
+     - TopMetal2
+     - resistance
+     - a corner
+   * - IOVDD
+     - 2 x 25.5 um
+     - 2 x 22.5 um
+     - 0.143 ohm/mm
+     - 24 mohm
+   * - IOVSS
+     - 2 x 25.5 um and 8 um
+     - 2 x 22.5 um and 5 um
+     - 0.125 ohm/mm
+     - 30 mohm
+
+The fast corner sets the result, and the typical corner gives about half of its bounce.
+The table gives the worst pad of each edge at the fast corner for this ring and for the ring of the first plan, which had one IOVDD and two IOVSS pads among the luminance outputs and the other I/O supply pads on the north and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring
+     - edge
+     - outputs
+     - IOVDD, IOVSS pads
      - IOVDD bounce
      - IOVSS bounce
-     - result
-   * - original (one IOVDD)
+   * - pad table
+     - south
+     - 10
      - 1, 2
-     - 22, 11
-     - 0.647 V
-     - 0.372 V
-     - fails
-   * - interleaved
-     - 3, 4
-     - 7.3, 5.5
-     - 0.216 V
-     - 0.186 V
-     - passes
+     - 0.148 V
+     - 0.151 V
+   * -
+     - east
+     - 12
+     - 2, 2
+     - 0.169 V
+     - 0.179 V
+   * -
+     - north
+     - 0
+     - 2, 2
+     - 0.077 V
+     - 0.082 V
+   * -
+     - west
+     - 1
+     - 2, 1
+     - 0.056 V
+     - 0.068 V
+   * - first plan
+     - south
+     - 12
+     - 0, 1
+     -
+     - 0.236 V
+   * -
+     - east
+     - 10
+     - 1, 1
+     - 0.282 V
+     - 0.231 V
+   * -
+     - north
+     - 0
+     - 2, 2
+     - 0.092 V
+     - 0.100 V
+   * -
+     - west
+     - 1
+     - 4, 3
+     - 0.114 V
+     - 0.086 V
 
-The estimate leaves out the mutual inductance between leads, the on-die capacitance between IOVDD and IOVSS, the skew between bits, and the resistance and inductance of the pad ring's rails.
-The supply pads on the north and west edges also help and are not counted.
-The rail from the east edge to the south outputs is the weakest part of the arrangement.
+The pad table's worst pad is the IOVSS pad at 755 um on the east edge, at 54 % of the bound.
+The ring of the first plan passes too, at 85 % of the bound on its one east IOVDD pad, because the rail carries part of every output's current to the supply pads of the other edges.
+The lumped count that this estimate replaces took only the supply pads among the outputs and failed that ring at 0.65 V.
+With every output at its peak current, the resistive drop from the package to the worst output is 17.8 mV on IOVDD and 16.3 mV on IOVSS.
+
+The estimate leaves out:
+
+* the leads' inductance in the split, which spreads the current more evenly than the resistance does
+* the rails' own inductance, which works the other way
+* the mutual inductance between neighbouring leads
+* the on-die capacitance between IOVDD and IOVSS
+* the skew between bits
+* the lower sheet resistance at the fast corner's -40 C
 
 Die and rings
 -------------
@@ -247,3 +325,8 @@ The pad ring covers half of the die and holds almost no GatPoly, and the rows of
 The tiles there give Activ the larger bar.
 The band of the bond pads, where Activ must keep 11.2 um from a pad (Pad.d1R), takes bars of GatPoly alone: without Activ they form no device, which is what the kit forbids under a pad (Pad.jR).
 That gives 36.2% Activ and 18.6% GatPoly over the die.
+
+Fill does lie under the bond pads, on two layers.
+A bond pad is solid metal from Metal2 to TopMetal2, so the kit's metal fill keeps those layers clear of it but fills Metal1 below it, about half of the pad's area.
+The GatPoly bars of the band run under the pads too, about two thirds of their area, and no Activ lies under any pad.
+The kit's pad rules allow both: Pad.jR forbids devices under a pad, that is a gate of GatPoly over Activ, or a MIM capacitor, and no rule limits metal or GatPoly alone there.

@@ -37,31 +37,6 @@ module blr_chip (
   wire        core_scan_en;
 
   // SOUTH EDGE, WEST TO EAST
-  sg13g2_IOPadIn u_pad_tcon_frame_start (
-    .pad (tcon_frame_start),
-    .p2c (core_tcon_frame_start)
-  );
-
-  sg13g2_IOPadIn u_pad_tcon_line_start (
-    .pad (tcon_line_start),
-    .p2c (core_tcon_line_start)
-  );
-
-  sg13g2_IOPadIn u_pad_tcon_clk (
-    .pad (tcon_clk),
-    .p2c (core_tcon_clk)
-  );
-
-  sg13g2_IOPadOut16mA u_pad_lum_clk (
-    .pad (lum_clk),
-    .c2p (core_lum_clk)
-  );
-
-  sg13g2_IOPadOut16mA u_pad_lum_valid (
-    .pad (lum_valid),
-    .c2p (core_lum_valid)
-  );
-
   sg13g2_IOPadOut16mA u_pad_lum_data_0 (
     .pad (lum_data[0]),
     .c2p (core_lum_data[0])
@@ -71,6 +46,9 @@ module blr_chip (
     .pad (lum_data[1]),
     .c2p (core_lum_data[1])
   );
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_pad_iovss_1 ();
 
   sg13g2_IOPadOut16mA u_pad_lum_data_2 (
     .pad (lum_data[2]),
@@ -82,13 +60,41 @@ module blr_chip (
     .c2p (core_lum_data[3])
   );
 
-  sg13g2_IOPadOut16mA u_pad_lum_data_4 (
-    .pad (lum_data[4]),
-    .c2p (core_lum_data[4])
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_iovdd_0 ();
+
+  sg13g2_IOPadIn u_pad_tcon_frame_start (
+    .pad (tcon_frame_start),
+    .p2c (core_tcon_frame_start)
+  );
+
+  sg13g2_IOPadIn u_pad_tcon_clk (
+    .pad (tcon_clk),
+    .p2c (core_tcon_clk)
+  );
+
+  sg13g2_IOPadIn u_pad_tcon_line_start (
+    .pad (tcon_line_start),
+    .p2c (core_tcon_line_start)
   );
 
   (* keep *)
   sg13g2_IOPadIOVss u_pad_iovss_0 ();
+
+  sg13g2_IOPadOut16mA u_pad_lum_clk (
+    .pad (lum_clk),
+    .c2p (core_lum_clk)
+  );
+
+  sg13g2_IOPadOut16mA u_pad_lum_valid (
+    .pad (lum_valid),
+    .c2p (core_lum_valid)
+  );
+
+  sg13g2_IOPadOut16mA u_pad_lum_data_4 (
+    .pad (lum_data[4]),
+    .c2p (core_lum_data[4])
+  );
 
   sg13g2_IOPadOut16mA u_pad_lum_data_5 (
     .pad (lum_data[5]),
@@ -105,24 +111,27 @@ module blr_chip (
     .c2p (core_lum_data[7])
   );
 
+  // EAST EDGE, SOUTH TO NORTH
   sg13g2_IOPadOut16mA u_pad_lum_data_8 (
     .pad (lum_data[8]),
     .c2p (core_lum_data[8])
   );
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_iovdd_3 ();
 
   sg13g2_IOPadOut16mA u_pad_lum_data_9 (
     .pad (lum_data[9]),
     .c2p (core_lum_data[9])
   );
 
-  // EAST EDGE, SOUTH TO NORTH
   sg13g2_IOPadOut16mA u_pad_lum_data_10 (
     .pad (lum_data[10]),
     .c2p (core_lum_data[10])
   );
 
   (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_1 ();
+  sg13g2_IOPadIOVss u_pad_iovss_4 ();
 
   sg13g2_IOPadOut16mA u_pad_lum_data_11 (
     .pad (lum_data[11]),
@@ -134,21 +143,18 @@ module blr_chip (
     .c2p (core_lum_data[12])
   );
 
-  (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_0 ();
-
   sg13g2_IOPadOut16mA u_pad_lum_data_13 (
     .pad (lum_data[13]),
     .c2p (core_lum_data[13])
   );
 
+  (* keep *)
+  sg13g2_IOPadIOVdd u_pad_iovdd_4 ();
+
   sg13g2_IOPadOut16mA u_pad_lum_data_14 (
     .pad (lum_data[14]),
     .c2p (core_lum_data[14])
   );
-
-  (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_4 ();
 
   sg13g2_IOPadOut16mA u_pad_lum_data_15 (
     .pad (lum_data[15]),
@@ -161,7 +167,7 @@ module blr_chip (
   );
 
   (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_3 ();
+  sg13g2_IOPadIOVss u_pad_iovss_5 ();
 
   sg13g2_IOPadOut16mA u_pad_lum_data_17 (
     .pad (lum_data[17]),
@@ -173,16 +179,10 @@ module blr_chip (
     .c2p (core_lum_data[18])
   );
 
-  (* keep *)
-  sg13g2_IOPadIOVss u_pad_iovss_5 ();
-
   sg13g2_IOPadOut16mA u_pad_lum_data_19 (
     .pad (lum_data[19]),
     .c2p (core_lum_data[19])
   );
-
-  (* keep *)
-  sg13g2_IOPadIOVdd u_pad_iovdd_4 ();
 
   // NORTH EDGE, WEST TO EAST
   (* keep *)

@@ -128,43 +128,58 @@ foreach {name half} {tap_mem north field_buf south} {
 }
 
 # PINS
-set sides [dict create \
-  south {tcon_clk tcon_line_start tcon_frame_start lum_clk lum_valid lum_data[0] lum_data[1] lum_data[2]
-         lum_data[3] lum_data[4] lum_data[5] lum_data[6] lum_data[7] lum_data[8] lum_data[9]} \
-  east {lum_data[10] lum_data[11] lum_data[12] lum_data[13] lum_data[14] lum_data[15] lum_data[16]
-        lum_data[17] lum_data[18] lum_data[19]} \
-  north {zone_clk zone_valid zone_data[0] zone_data[1] zone_data[2] zone_data[3] zone_data[4]
-         zone_data[5] zone_data[6] zone_data[7]} \
-  west {spi_sclk spi_cs_n spi_mosi spi_miso rst_n test_mode scan_en}]
-set listed 0
-dict for {side names} $sides {
-  foreach name $names {
-    incr listed
-    set bterm [$block findBTerm $name]
-    if {$bterm == "NULL" || [llength [$bterm getBPins]] == 0} {
-      verdict pin 0 "$name missing or not placed"
-      continue
-    }
-    set bpin [lindex [$bterm getBPins] 0]
-    set box [lindex [$bpin getBoxes] 0]
-    set layer [[$box getTechLayer] getName]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    switch $side {
-      south {set on_side [expr {[$box yMin] == [$die yMin]}]}
-      north {set on_side [expr {[$box yMax] == [$die yMax]}]}
-      west {set on_side [expr {[$box xMin] == [$die xMin]}]}
-      east {set on_side [expr {[$box xMax] == [$die xMax] && $y < ([$die yMin] + [$die yMax]) / 2}]}
-    }
-    set ok [expr {$on_side && ($layer == "Metal3" || $layer == "Metal4") && [$bpin getPlacementStatus] == "FIRM"}]
-    set detail [format "%s on the %s edge %d, %s at (%.2f, %.2f)" $name $side $on_side $layer [um $x] [um $y]]
-    if {$name == "tcon_clk"} {
-      set offset [um [expr {$x - ([$die xMin] + [$die xMax]) / 2}]]
-      set ok [expr {$ok && abs($offset) < 25.0}]
-      append detail [format ", %.1f um from the middle" $offset]
-    }
-    verdict pin $ok $detail
+# Every signal pin lies on the edge of its pad in the pad ring table, faces the
+# pad's centre within a track (or 20 um from a corner), and tcon_clk's pad is
+# the one nearest the middle of the south edge.
+set chip_die 0.0
+set pads {}
+set table [open $::env(PROJECT_DIR)/flow/pad_ring.txt]
+foreach line [split [read $table] "\n"] {
+  if {[regexp {^die\s+(\S+)} $line -> size]} {
+    set chip_die $size
+  } elseif {[regexp {^(south|east|north|west)\s+(\S+)\s+\S+\s+(\S+)} $line -> side centre net]} {
+    lappend pads [list $side $centre $net]
   }
+}
+close $table
+set die_ux [um [$die xMax]]
+set die_uy [um [$die yMax]]
+set origin_x [expr {round(($chip_die - $die_ux) / 2.0 / 0.48) * 0.48}]
+set origin_y [expr {round(($chip_die - $die_uy) / 2.0 / 0.42) * 0.42}]
+set listed 0
+foreach pad $pads {
+  lassign $pad side centre name
+  if {![regexp {^[a-z]} $name]} {
+    continue
+  }
+  incr listed
+  set bterm [$block findBTerm $name]
+  if {$bterm == "NULL" || [llength [$bterm getBPins]] == 0} {
+    verdict pin 0 "$name missing or not placed"
+    continue
+  }
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  switch $side {
+    south {set on_side [expr {[$box yMin] == [$die yMin]}]; set along $x; set facing [expr {$centre - $origin_x}]}
+    north {set on_side [expr {[$box yMax] == [$die yMax]}]; set along $x; set facing [expr {$centre - $origin_x}]}
+    west {set on_side [expr {[$box xMin] == [$die xMin]}]; set along $y; set facing [expr {$centre - $origin_y}]}
+    east {set on_side [expr {[$box xMax] == [$die xMax]}]; set along $y; set facing [expr {$centre - $origin_y}]}
+  }
+  set length [expr {$side == "south" || $side == "north" ? $die_ux : $die_uy}]
+  set facing [expr {min(max($facing, 20.0), $length - 20.0)}]
+  set ok [expr {$on_side && abs($along - $facing) <= 0.5 && ($layer == "Metal3" || $layer == "Metal4")
+                && [$bpin getPlacementStatus] == "FIRM"}]
+  set detail [format "%s on the %s edge %d, %s at (%.2f, %.2f), pad at %.2f" $name $side $on_side $layer $x $y $facing]
+  if {$name == "tcon_clk"} {
+    set offset [expr {$centre - $chip_die / 2.0}]
+    set ok [expr {$ok && $side == "south" && abs($offset) <= 95.0 / 2.0 + 5.0}]
+    append detail [format ", pad %.1f um from the middle of the die" $offset]
+  }
+  verdict pin $ok $detail
 }
 set signal_pins {}
 foreach bterm [$block getBTerms] {

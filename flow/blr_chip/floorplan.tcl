@@ -37,35 +37,19 @@ make_fake_io_site -name IOLibCSite -width 180 -height 180
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite \
   -corner_site IOLibCSite -offset 140
 
-# Rows run west to east on the north and south edges and south to north on the
-# east and west edges. Every pad gets I/O filler on both sides, because some
-# supply pads break the kit's rules where they abut another pad.
-place_pads -row IO_SOUTH \
-  u_pad_tcon_frame_start u_pad_tcon_line_start u_pad_tcon_clk \
-  u_pad_lum_clk u_pad_lum_valid \
-  u_pad_lum_data_0 u_pad_lum_data_1 u_pad_lum_data_2 u_pad_lum_data_3 u_pad_lum_data_4 \
-  u_pad_iovss_0 \
-  u_pad_lum_data_5 u_pad_lum_data_6 u_pad_lum_data_7 u_pad_lum_data_8 u_pad_lum_data_9
-
-place_pads -row IO_EAST \
-  u_pad_lum_data_10 u_pad_iovss_1 u_pad_lum_data_11 u_pad_lum_data_12 \
-  u_pad_iovdd_0 u_pad_lum_data_13 u_pad_lum_data_14 u_pad_iovss_4 \
-  u_pad_lum_data_15 u_pad_lum_data_16 u_pad_iovdd_3 u_pad_lum_data_17 \
-  u_pad_lum_data_18 u_pad_iovss_5 u_pad_lum_data_19 u_pad_iovdd_4
-
-place_pads -row IO_NORTH \
-  u_pad_iovss_2 u_pad_vdd_2 u_pad_iovdd_1 \
-  u_pad_zone_clk u_pad_zone_valid \
-  u_pad_zone_data_0 u_pad_zone_data_1 u_pad_zone_data_2 u_pad_zone_data_3 \
-  u_pad_zone_data_4 u_pad_zone_data_5 u_pad_zone_data_6 u_pad_zone_data_7 \
-  u_pad_iovdd_2 u_pad_vss_2 u_pad_iovss_3
-
-place_pads -row IO_WEST \
-  u_pad_vdd_0 u_pad_vss_0 u_pad_iovss_6 \
-  u_pad_scan_en u_pad_test_mode u_pad_rst_n \
-  u_pad_vdd_1 u_pad_vss_1 u_pad_iovdd_5 \
-  u_pad_spi_miso u_pad_spi_mosi u_pad_spi_cs_n u_pad_spi_sclk \
-  u_pad_iovdd_6 u_pad_vdd_3 u_pad_vss_3
+# Every pad sits at its centre from the pad ring table, which the block's pin
+# placement reads too, so each pad faces its block pin. Rows run west to east
+# on the north and south edges and south to north on the east and west edges.
+# Every pad gets I/O filler on both sides, because some supply pads break the
+# kit's rules where they abut another pad.
+set pad_width 80.0
+set table [open $::env(PROJECT_DIR)/flow/pad_ring.txt]
+foreach line [split [read $table] "\n"] {
+  if {[regexp {^(south|east|north|west)\s+(\S+)\s+(\S+)} $line -> side centre instance]} {
+    place_pad -row IO_[string toupper $side] -location [expr {$centre - $pad_width / 2.0}] $instance
+  }
+}
+close $table
 
 place_corners sg13g2_Corner
 
