@@ -222,7 +222,7 @@ signoff-chip: signoff-core
 
 signoff-scripts: signoff-chip
 	$(MAKE) --no-print-directory -k check-scan check-xreset check-insertion check-insertion-chip \
-	  check-utilization check-tm2 sso flat-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  check-utilization check-tm2 sso flat-timing check-board-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  INSERTION_SPEF=$(FLOW_RESULTS)/6_final.spef
 
 # PARTS OF THE FLOW BY LEVEL AND CHECK

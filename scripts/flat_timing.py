@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
 import os
 import subprocess
 import sys
@@ -48,7 +50,7 @@ def session(arguments, netlists, spefs, corner, mode, work):
     except subprocess.TimeoutExpired:
         output, ran = f"sta timed out after {arguments.timeout} s", False
     log.write_text(output)
-    figures = {"slack": {}, "port": {}, "lag": {"least": {}, "most": {}}, "log": log, "output": output,
+    figures = {"slack": {}, "port": {}, "window": {}, "lag": {"least": {}, "most": {}}, "log": log, "output": output,
                "unannotated": None}
     for line in output.splitlines():
         fields = line.split()
@@ -56,6 +58,10 @@ def session(arguments, netlists, spefs, corner, mode, work):
             figures["slack"][fields[2]] = (float(fields[3]), int(fields[4]))
         elif fields[:2] == ["flat", "port"]:
             figures["port"][(fields[2], fields[3])] = None if fields[4] == "none" else float(fields[4])
+        elif fields[:2] == ["flat", "window"]:
+            figures["window"][(fields[2], fields[3])] = {
+                "clock": fields[4], "edge": fields[5], "data_pin": fields[6], "data_arrival": float(fields[7]),
+                "clock_pin": fields[8], "clock_arrival": float(fields[9])}
         elif fields[:2] == ["flat", "lag"]:
             figures["lag"][fields[2]][fields[3]] = float(fields[4])
         elif fields[:2] == ["flat", "spef_files"]:
@@ -63,6 +69,53 @@ def session(arguments, netlists, spefs, corner, mode, work):
         elif fields[:2] == ["flat", "unannotated"]:
             figures["unannotated"] = (int(fields[2]), fields[3] if len(fields) > 3 else "")
     return ran, figures
+
+
+# Setup and hold at the chip pins for the worst path of a port group. An input's figures are the setup and hold
+# times that the chip needs, an output's those that its data leaves to the board, all against the capture edge.
+def pin_times(direction, check, slack, window):
+    data, clock = window["data_arrival"], window["clock_arrival"]
+    if direction == "in":
+        return clock - (data + slack) if check == "setup" else (data - slack) - clock
+    return clock - data if check == "setup" else data - clock
+
+
+def write_board_figures(path, inputs, results, verdicts):
+    inputs = list(dict.fromkeys(input_path.absolute() for input_path in inputs))
+    digest = hashlib.sha256()
+    for input_path in inputs:
+        with open(input_path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+    groups = {}
+    for group, (mode, direction, largest, least) in BUDGETS.items():
+        corners = {}
+        for corner in CORNERS:
+            figures = results.get((mode, corner))
+            if not figures:
+                continue
+            checks = {}
+            for check in ("setup", "hold"):
+                slack = figures["port"].get((group, check))
+                window = figures["window"].get((group, check))
+                if slack is None or window is None:
+                    continue
+                pin_time = round(pin_times(direction, check, slack, window), 4)
+                checks[check] = dict(window, slack=slack, pin_time=pin_time)
+            corners[corner] = checks
+        groups[group] = {"mode": mode, "direction": direction, "budget": [least, largest], "corners": corners}
+    lag = {}
+    for corner in CORNERS:
+        figures = results.get(("func", corner))
+        if figures and figures["lag"]["least"] and figures["lag"]["most"]:
+            least = min(figures["lag"]["least"], key=figures["lag"]["least"].get)
+            most = max(figures["lag"]["most"], key=figures["lag"]["most"].get)
+            lag[corner] = {"least": figures["lag"]["least"][least], "least_pin": least,
+                           "most": figures["lag"]["most"][most], "most_pin": most}
+    board = {"inputs": [str(input_path) for input_path in inputs], "inputs_sha256": digest.hexdigest(),
+             "corners": list(CORNERS), "passed": verdicts.passed, "failed": verdicts.failed,
+             "groups": groups, "lag": lag}
+    path.write_text(json.dumps(board, indent=1) + "\n")
 
 
 def main(verdicts):
@@ -76,6 +129,7 @@ def main(verdicts):
     arguments = parser.parse_args()
     work = arguments.work.absolute()
     work.mkdir(parents=True, exist_ok=True)
+    (work / "board_timing.json").unlink(missing_ok=True)
 
     # INPUTS
     netlists = [arguments.chip_netlist] + ([arguments.core_netlist] if arguments.core_netlist else [])
@@ -179,6 +233,10 @@ def main(verdicts):
             most = max(figures["lag"]["most"].values())
             print(f"flat_timing: lum_data and lum_valid after lum_clk at the pins, {corner}: "
                   f"{least:.3f} (early data, late clock) to {most:.3f} (late data, early clock)")
+
+    # BOARD FIGURES
+    # Read by the board timing sheet's generator, with the verdict so far and a digest of the inputs.
+    write_board_figures(work / "board_timing.json", inputs, results, verdicts)
     return verdicts.finish()
 
 

@@ -72,6 +72,45 @@ foreach {check min_max} {setup max hold min} {
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
 
+# PIN WINDOWS
+# Data and capture clock of one path at the chip pins, on the capture cycle. The capture clock is read where it
+# enters the chip, or at lum_clk for the forwarded clock. The capture cycle is rounded from the required time,
+# which differs from it only by uncertainty, reconvergence and the check's margin, all far below a period.
+proc pin_window {group direction check end} {
+  set ns 1e9
+  set clock [get_property $end endpoint_clock]
+  set edge [$end target_clk_edge]
+  set sign [expr {$check == "setup" ? 1 : -1}]
+  set estimate [expr {[$end data_required_time] + $sign * [$end margin] - [$end target_clk_delay]}]
+  set period [$clock period]
+  set cycle [expr {round(($estimate - [sta::ClockEdge_time $edge]) / $period) * $period * $ns}]
+
+  set clock_pin [lindex [$clock sources] 0]
+  if {[get_property $clock_pin direction] == "input"} {
+    set clock_pin [lindex [get_pins -of_objects [get_nets [get_full_name $clock_pin]] -filter "direction == input"] 0]
+  }
+
+  if {$direction == "from"} {
+    foreach point [get_property $end points] {
+      set data_pin [get_property $point pin]
+      if {![sta::Pin_is_top_level_port $data_pin]} {
+        break
+      }
+    }
+    set data_arrival [get_property $point arrival]
+  } else {
+    set data_pin [$end pin]
+    set data_arrival [expr {[$end data_arrival_time] * $ns}]
+  }
+
+  # Reading a pin's arrival frees the path ends found before it, so the clock pin is read last.
+  set transition [expr {[sta::ClockEdge_transition $edge] == "^" ? "rise" : "fall"}]
+  set early_late [expr {$check == "setup" ? "min" : "max"}]
+  set clock_arrival [expr {$cycle + [get_property $clock_pin arrival_${early_late}_$transition]}]
+  puts [format "flat window %s %s %s %s %s %.4f %s %.4f" $group $check [get_property $clock name] $transition \
+          [get_full_name $data_pin] $data_arrival [get_full_name $clock_pin] $clock_arrival]
+}
+
 # PORT BUDGETS
 # Worst slack of the paths that start at each group of input pads or end at each group of output pads.
 proc port_slack {group direction ports} {
@@ -82,12 +121,14 @@ proc port_slack {group direction ports} {
       set slack [expr {[get_property $end slack] * 1.0}]
       if {$worst == "" || $slack < $worst} {
         set worst $slack
+        set worst_end $end
       }
     }
     if {$worst == ""} {
       puts "flat port $group $check none"
     } else {
       puts [format "flat port %s %s %.4f" $group $check $worst]
+      pin_window $group $direction $check $worst_end
     }
   }
 }
