@@ -204,6 +204,7 @@ SIGNOFF_FAILED := $(abspath $(BUILD_DIR))/signoff.failed
 
 .PHONY: signoff signoff-core signoff-chip signoff-scripts
 signoff: signoff-core signoff-chip signoff-scripts
+	$(MAKE) --no-print-directory handoff CORE_VARIANT=$(FLOW_VARIANT) HANDOFF_THREADS=$(NUM_CORES)
 	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: FAIL in $$(cat $(SIGNOFF_FAILED))"; exit 1; }
 
 signoff-core:
