@@ -88,6 +88,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BLOCK_DIR)/grt_pre.tcl
 # The flow's own antenna repair has no margin, so POST_GLOBAL_ROUTE_TCL repairs instead.
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/grt_post.tcl
 export SKIP_ANTENNA_REPAIR   = 1
+export PRE_DETAIL_ROUTE_TCL  = $(BLOCK_DIR)/drt_pre.tcl
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 
 # FINISHING

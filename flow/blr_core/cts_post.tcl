@@ -163,6 +163,12 @@ foreach inst [$block getInsts] {
     [$inst getName] $after $before $register_arrival]
 }
 
+# ELECTRICAL REPAIRS
+source $::env(BLOCK_DIR)/electrical.tcl
+split_zone_root $block
+split_sram_ties $block
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing_helper
 

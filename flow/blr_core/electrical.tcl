@@ -1,0 +1,165 @@
+# ZONE CLOCK ROOT
+# The tree builder hangs all 16 leaf buffers of the zone tree on its root
+# buffer, twice the Liberty fanout limit. Each half of the leaves, taken in x,
+# gets its own buffer of the root's size at its centroid, so every zone
+# register sees one more stage of equal delay.
+proc split_zone_root {block} {
+  set root [$block findInst clkbuf_0_zone_port_clk]
+  if {$root == "NULL"} {
+    utl::warn FLW 969 "No zone clock root buffer found."
+    return
+  }
+  set root_net [[$root findITerm X] getNet]
+  set leaves {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend leaves [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $leaves] <= 8} {
+    return
+  }
+  set leaves [lsort -integer -index 0 $leaves]
+  set half [expr {([llength $leaves] + 1) / 2}]
+  set groups [list [lrange $leaves 0 [expr {$half - 1}]] [lrange $leaves $half end]]
+  foreach side {west east} group $groups {
+    set x_sum 0
+    set y_sum 0
+    set pins {}
+    foreach leaf $group {
+      lassign $leaf x y pin
+      incr x_sum $x
+      incr y_sum $y
+      lappend pins $pin
+    }
+    set location [list [expr {$x_sum / [llength $group] / 1000.0}] [expr {$y_sum / [llength $group] / 1000.0}]]
+    set buffer [insert_buffer -net [$root_net getName] -load_pins [get_pins $pins] -buffer_cell sg13g2_buf_16 \
+      -location $location -buffer_name zone_clk_split_$side -net_name zone_port_clk_$side]
+    set buffer [$block findInst [get_full_name $buffer]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    utl::info FLW 970 "[$buffer getName] drives [llength $pins] leaf buffers from $location."
+  }
+}
+
+# SRAM TIE-OFFS
+# One tie cell held the same data input of all four zone banks low over a
+# 660 um net (0.47 ns at the pins, limit 0.38 ns). Every SRAM pin more than
+# 50 um from its tie cell gets its own tie cell at the pin. A tie cell left
+# without a load moves to its first pin instead, because a net with a single
+# pin stops the router (DRT-0222).
+proc split_sram_ties {block} {
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
+    set net [$output getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] found tie_x tie_y
+    set macro_pins {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]
+          && abs($x - $tie_x) + abs($y - $tie_y) > 50000} {
+        lappend macro_pins $iterm
+      }
+    }
+    if {[llength $macro_pins] == 0} {
+      continue
+    }
+    set move_original [expr {[llength $macro_pins] == [llength [$net getITerms]] - 1}]
+    foreach iterm $macro_pins {
+      lassign [$iterm getAvgXY] found x y
+      if {$move_original} {
+        $inst setLocation $x $y
+        set move_original 0
+        continue
+      }
+      set tie [odb::dbInst_create $block [$inst getMaster] "sram_tie_$index"]
+      set tie_net [odb::dbNet_create $block "sram_tie_net_$index"]
+      $iterm disconnect
+      $iterm connect $tie_net
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr index
+    }
+  }
+  utl::info FLW 972 "$index SRAM tie-off pins got their own tie cell."
+}
+
+# SRAM READ DATA
+# The capture registers sit up to 350 um from the macro pins, and the routed
+# wire alone can pass the 64 fF limit of A_DOUT. Every read data net loaded
+# above the given capacitance (pF) gets a buffer at the macro pin.
+proc buffer_sram_outputs {block limit} {
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] dout_buffer_*]]
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net == ""} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -digits 4 [get_full_name $net]
+      set net_report [sta::redirect_string_end]
+      if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $net_report match load] || $load < $limit} {
+        continue
+      }
+      lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+      insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name dout_buffer_$index -net_name dout_net_$index
+      utl::info FLW 971 [format "%s carried %.1f fF, buffered at the pin." [get_full_name $pin] [expr {$load * 1000}]]
+      incr index
+    }
+  }
+}
+
+# SRAM INPUTS
+# An input whose slew at the pin passes the given bound (ns) gets a buffer
+# there, below the 0.38 ns limit of the smaller macro.
+proc buffer_sram_inputs {block limit} {
+  set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] din_buffer_*]]
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      if {[$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] != "SIGNAL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max_rise]
+      if {$slew == "" || max($slew, [get_property $pin slew_max_fall]) < $limit} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name din_buffer_$index -net_name din_net_$index
+      utl::info FLW 973 [format "%s had a slew of %.3f ns, buffered at the pin." [get_full_name $pin] $slew]
+      incr index
+    }
+  }
+}
+
+# SHIFT MODE HOLD
+# The zone and SPI trees hang behind their clock muxes on tcon_clk in test
+# mode, which the functional constraints never time. The shift constraints,
+# with scan_en free, take their place for a hold repair of their own, and the
+# flow's constraints are then read again.
+proc repair_shift_hold {margin} {
+  delete_clock -all
+  unset_case_analysis [get_ports test_mode]
+  source $::env(SHIFT_SDC_FILE)
+  repair_timing -hold -hold_margin $margin -verbose
+  delete_clock -all
+  unset_case_analysis [get_ports test_mode]
+  source $::env(TIMING_SDC_FILE)
+}
