@@ -61,7 +61,7 @@ export MAX_ROUTING_LAYER    = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.60
-export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/gpl_post.tcl
 export POST_RESIZE_TCL       = $(BLOCK_DIR)/post_resize.tcl
 export SCAN_CHAINS           = 8
 
