@@ -28,8 +28,8 @@ define run_check
 endef
 
 # FLOW STAGES
-.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-cts flow-grt flow-route flow-final flow-hold-eco \
-  flow-electrical-eco flow-slew-eco flow-abstract flow-clean
+.PHONY: flow-synth flow-floorplan flow-place-gp flow-place flow-cts flow-grt flow-route flow-final flow-route-eco \
+  flow-abstract flow-clean
 flow-synth:
 	$(FLOW) synth
 
@@ -54,24 +54,12 @@ flow-route:
 flow-final:
 	$(FLOW) finish
 
-# Hold repair on extracted wires of the routed block, for misses that the
-# earlier estimates hid. The block is then routed again from a new global route.
-flow-hold-eco:
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/hold_eco.tcl RUN_LOG_NAME_STEM=5_1_hold_eco
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-
-# Slew, capacitance and fanout repair on the final block, after the hold repair.
-# It splits the zone clock root, buffers long SRAM read data nets and the clock
-# gate enables, and routes the block again like the hold repair.
-flow-electrical-eco:
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/electrical_eco.tcl RUN_LOG_NAME_STEM=5_1_electrical_eco
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-
-# Slew and capacitance trim on the final block. Only the nets that the repair
-# touches are routed again, from an incremental global route.
-flow-slew-eco:
-	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/slew_eco.tcl RUN_LOG_NAME_STEM=5_1_slew_eco
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+# The one ECO stage on the routed block: slew, capacitance and hold in both
+# modes on extracted wires, after which only the touched nets are routed again.
+flow-route-eco:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	$(FLOW) do-finish do-gds
 
 # Timing views at each corner, every one written in a session that loads only
 # that corner, so that no view takes another corner's clock-to-output.
@@ -195,9 +183,8 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# Rebuilds both levels from the RTL to GDS, ECOs included, then runs the sign-off
-# command on each level and the project's own checks. It takes hours. The electrical
-# ECO runs twice and the slew trim once, as they did for the adopted block. A FAIL
+# Rebuilds both levels from the RTL to GDS, the block's ECO stage included, then runs
+# the sign-off command on each level, the project's own checks and the hand-off. A FAIL
 # verdict of one level is noted and the run goes on, so that the chip and the scripts
 # still show their own misses; make signoff then fails at the end.
 SIGNOFF_FAILED := $(abspath $(BUILD_DIR))/signoff.failed
@@ -210,10 +197,7 @@ signoff: signoff-core signoff-chip signoff-scripts
 signoff-core:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory flow-final
-	$(MAKE) --no-print-directory flow-hold-eco
-	$(MAKE) --no-print-directory flow-electrical-eco
-	$(MAKE) --no-print-directory flow-electrical-eco
-	$(MAKE) --no-print-directory flow-slew-eco
+	$(MAKE) --no-print-directory flow-route-eco
 	$(MAKE) --no-print-directory flow-abstract
 	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS) || echo blr_core >> $(SIGNOFF_FAILED)
 

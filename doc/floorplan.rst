@@ -48,8 +48,10 @@ The 40 um between each stack and the core edge lies inside the halos, so the wir
 Pins
 ----
 
-Pins face their pads.
-North and south pins are on Metal4, east and west pins on Metal3, 50 um apart.
+Every signal pin faces its pad.
+``flow/blr_core/io_pins.tcl`` reads the pad ring table that the chip's floorplan also reads (Trevally-BLR pad ring, section Edges), and puts each pin opposite its pad's centre with the block at its place in the die, (373.92, 371.70) um.
+Pins within 20 um of a block corner keep that distance.
+North and south pins are on Metal4, east and west pins on Metal3, on the routing tracks.
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +59,16 @@ North and south pins are on Metal4, east and west pins on Metal3, 50 um apart.
    * - edge
      - pins, in order
    * - south, west to east
-     - ``tcon_frame_start``, ``tcon_line_start``, ``tcon_clk`` (middle of the edge), ``lum_clk``, ``lum_valid``, ``lum_data[0]`` to ``lum_data[9]``
-   * - east, from 100 um up
-     - ``lum_data[10]`` to ``lum_data[19]``
-   * - north, centred
+     - ``lum_data[0]`` to ``lum_data[3]``, ``tcon_frame_start``, ``tcon_clk`` (at 666 um, 50 um west of the middle), ``tcon_line_start``, ``lum_clk``, ``lum_valid``, ``lum_data[4]`` to ``lum_data[7]``
+   * - east, south to north
+     - ``lum_data[8]`` to ``lum_data[19]``, from 20 um to 1,416 um
+   * - north, west to east
      - ``zone_clk``, ``zone_valid``, ``zone_data[0]`` to ``zone_data[7]``
-   * - west, top to bottom
-     - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso`` from 150 um below the top, then ``rst_n``, ``test_mode``, ``scan_en`` at mid-edge
+   * - west, south to north
+     - ``scan_en``, ``test_mode``, ``rst_n``, then ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``
+
+The luminance bus has less than half a cycle from its registers to the TCON, so each output register starts next to its pin after global placement (``flow/blr_core/gpl_post.tcl``) and the detailed placer legalizes it there.
+In the first run with these pins the placer had pulled eight of the east edge's output registers to the interpolators, up to 800 um short of their pins.
 
 Power grid
 ----------
@@ -130,23 +135,26 @@ The tree step repairs timing itself, after the tree is built (SKIP_CTS_REPAIR_TI
 
 Hold repair at ``tcon_line_start`` and ``tcon_frame_start`` is expected, since their budgets count from the clock pin and the registers see the clock about 1 ns later at the fast corner.
 
-The routed tree is faster than the placement estimates, and more so on the short branch of ``lum_clk`` than on the tree to the output registers.
-After detailed routing we therefore extract the block, repair hold once more at twice the 0.05 ns margin (a new route moves hold slack by up to 0.06 ns), give every luminance output that trails ``lum_clk`` by less than 1.50 ns at the fast corner one short delay cell, and route it again from a new global route (``make flow-hold-eco``).
+The tree step also splits the zone clock root, whose 16 leaf buffers are twice the Liberty fanout limit, into two buffers of eight leaves each, and gives every SRAM pin more than 50 um from its tie cell a tie cell of its own.
 
-The cloned clock gates come after the design repair of placement, so their enable nets (up to 127 GATE pins with diodes) and the long SRAM read data nets leave the tree step over the slew and capacitance limits.
-A further repair on the extracted block (``make flow-electrical-eco``) takes them on:
+After global routing (``grt_post.tcl``) the repairs run once more on the global routes, which read closer to the routed wires than placement estimates do:
 
-* The zone clock root drives its 16 leaf buffers through two new buffers of eight each, to meet the Liberty fanout limit of 8.
-* SRAM read data nets above 45 fF and SRAM inputs slower than 0.3 ns get a buffer at the macro pin, and an SRAM pin more than 50 um from its tie cell gets its own tie cell.
-* ``repair_design`` runs on extracted wires, on placement estimates and on global routes, with margins of 20 to 25% because sign-off extraction reads slews about 11% higher than the flow's.
-* Only new and resized cells are placed, and the block is routed again as in the hold repair.
+* SRAM read data nets above 40 fF and SRAM inputs slower than 0.3 ns get a buffer at the macro pin, against limits of 64 fF and 0.38 ns.
+* ``repair_design`` repairs slew and capacitance with margins of 25%, because sign-off extraction reads slews up to 11% above the flow's and detailed routing adds detours.
+* ``repair_timing`` repairs hold in func and in the shift mode with ``scan_en`` free, at twice the 0.05 ns margin, since a new route moves hold slack by up to 0.06 ns.
+* ``repair_antennas`` works 20% under the limit, after every input port has an ``sg13g2_antennanp`` at the core edge next to its pin (``port_diodes.tcl``, before global routing). The abstract LEF reports the gate and diffusion area that each pin reaches, so the chip's antenna check has data for the pad nets.
 
-Each new route brings a few other nets just over the 1.0 ns slew limit at slow in sign-off (5 pins, at most 1.17 ns, after two passes).
-A last pass (``make flow-slew-eco``) repairs those on extracted wires with a margin of 25% and on the new global routes with 30%, and prepares the block for the chip:
+Decap cells (``sg13g2_decap_8`` and ``_4``) take every gap in the rows that they fit just before detailed routing (``drt_pre.tcl``), since placed later as fill they break the Metal1 spacing rules.
+They bring the Activ and GatPoly that the chip's global density needs.
 
-* Every input port without a diode gets an ``sg13g2_antennanp`` at the core edge next to its pin (``port_diodes.tcl``, also run before global routing in the flow), so that the route from the pin joins it on the pin's own layer, and the abstract LEF reports the gate and diffusion area that each pin reaches. The chip's antenna check then has data for the pad nets, which add up to 600 um of wire on the chip.
-* Decap cells (``sg13g2_decap_8`` and ``_4``) take every gap in the rows that they fit, before detailed routing, since placed later as fill they break the Metal1 spacing rules. They bring the Activ and GatPoly that the chip's global density needs.
-* The block is routed again in full. The detailed router could not take the routed block's own wires back for an incremental route (DRT-1010 on 37 nets and 277,000 shorts and spacing errors in its first pass).
+The routed tree is faster than the placement estimates, and more so on the short branch of ``lum_clk`` than on the tree to the output registers, and routed wires still differ from their global routes.
+One ECO stage on the routed block (``make flow-route-eco``) takes on what is left:
+
+#. A session of its own extracts the block and writes a SPEF. Extraction rewrites every wire in memory in an order that the detailed router cannot read back (DRT-1010, non-orthogonal wires, then some 277,000 false shorts), which is why earlier ECOs had to route the whole block again.
+#. The ECO session reads that SPEF, repairs slew and capacitance with a margin of 20% and hold in both modes, and gives every luminance output that trails ``lum_clk`` by less than 1.50 ns at the fast corner one short delay cell.
+#. Only new and resized cells are placed. The fill and decap cells come back wherever they still fit, and plain fill cells take the rest of the gaps.
+#. Only the nets whose pins changed or whose cells moved are routed again. The non-default rules of the clock nets are lifted during that route, because the router reads the routed clock wires back without their tapers and holds their pin vias to the doubled spacing, and the kept clock wires are put back afterwards.
+#. A digest of every net's wire before and after lists any net whose wire changed without being touched.
 
 Routing
 -------

@@ -18,23 +18,220 @@ proc legalize {block masters} {
   check_placement -verbose
 }
 
-# REROUTE
-# Every signal wire is removed and the block is routed again from a fresh
-# global route. Placement estimates miss detours, so slew, capacitance and
-# fanout are repaired once more on the global routes, with the given margins,
-# and the block is then routed globally again.
-proc reroute {block masters slew_margin cap_margin} {
+# CONNECTIONS AND PLACES
+# Each net's pins, and each instance's master and location, so that the nets
+# that a repair touched can be found afterwards.
+proc block_state {block} {
+  set nets {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [list $nets $insts]
+}
+
+# A net is touched when it is new, its pins changed, or one of its cells
+# moved, turned or changed master.
+proc touched_nets {block before} {
+  lassign $before nets insts
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts $name] || [dict get $insts $name] !=
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      dict set changed $name 1
     }
   }
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 30 -verbose
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    set name [$net getName]
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set moved 1
+        break
+      }
+    }
+    if {$moved || ![dict exists $nets $name] || [dict get $nets $name] != $pins} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
 
-  estimate_parasitics -global_routing
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
-  legalize $block $masters
-  global_route -congestion_iterations 30 -verbose
+# FILLER CELLS
+# Fill and decap cells are taken out so that new cells find room, and the
+# decaps go back afterwards wherever nothing else now stands. Decaps cannot be
+# placed anew after routing, because their Metal1 then breaks the spacing
+# rules.
+proc remove_filler_cells {block} {
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] == "CORE_SPACER"} {
+      lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $fillers
+}
+
+proc restore_filler_cells {block fillers} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  set decaps 0
+  foreach filler $fillers {
+    lassign $filler name master location orient
+    if {![string match sg13g2_decap_* $master]} {
+      continue
+    }
+    incr decaps
+    set master [[ord::get_db] findMaster $master]
+    lassign $location x y
+    set right [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        lassign $span low high
+        if {$low < $right && $high > $x} {
+          set free 0
+          break
+        }
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  global_connect
+  utl::info FLW 981 "$restored of $decaps decap cells restored."
+}
+
+# LUMINANCE BUS
+# An output that trails lum_clk by less than the bound (ns) at the fast
+# corner gets one short delay cell in front of its port buffer.
+proc trail_lum_bus {block bound} {
+  set clock_pin ""
+  foreach iterm [[[$block findBTerm lum_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set clock_pin [get_pins "[[$iterm getInst] getName]/X"]
+    }
+  }
+  set clock_arrival [get_property $clock_pin arrival_min_rise]
+  set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {![string match "lum_data*" [$bterm getName]] && [$bterm getName] != "lum_valid"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set output_pin [get_pins "[$driver getName]/X"]
+    set arrival [expr {min([get_property $output_pin arrival_min_rise], [get_property $output_pin arrival_min_fall])}]
+    if {$arrival - $clock_arrival >= $bound} {
+      continue
+    }
+    set index 0
+    while {[$block findInst "lum_trim$index"] != "NULL"} {
+      incr index
+    }
+    set buffer_input [$driver findITerm A]
+    set cell [odb::dbInst_create $block $delay_master "lum_trim$index"]
+    set net [odb::dbNet_create $block "lum_trim_net$index"]
+    [$cell findITerm A] connect [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $net
+    [$cell findITerm X] connect $net
+    $cell setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+    $cell setPlacementStatus PLACED
+    utl::info FLW 960 [format "%s trailed lum_clk by %.3f ns at the fast corner, one delay cell added." \
+      [$bterm getName] [expr {$arrival - $clock_arrival}]]
+    incr added
+  }
+  utl::info FLW 961 "$added delay cells added on the luminance bus."
+}
+
+# Every gap left in the rows takes plain fill cells, two sites wide where it
+# can. The filler placer cannot do this, because it takes the restored fill
+# cells for free space.
+proc fill_gaps {block} {
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    lappend boxes [$inst getBBox]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  set row_ys [lsort -integer -unique [lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+  set spans {}
+  foreach box $boxes {
+    if {[$box yMax] - [$box yMin] <= $row_height} {
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+      continue
+    }
+    foreach y $row_ys {
+      if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+        dict lappend spans $y [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set fill_1 [[ord::get_db] findMaster sg13g2_fill_1]
+  set fill_2 [[ord::get_db] findMaster sg13g2_fill_2]
+  set site [$fill_1 getWidth]
+  set added 0
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$row getSiteCount] * $site}]
+    set occupied {}
+    if {[dict exists $spans $row_y]} {
+      set occupied [lsort -integer -index 0 [dict get $spans $row_y]]
+    }
+    lappend occupied [list $row_end $row_end]
+    set x $row_x
+    foreach span $occupied {
+      lassign $span low high
+      set low [expr {min($low, $row_end)}]
+      while {$x + $site <= $low} {
+        set master [expr {$x + 2 * $site <= $low ? $fill_2 : $fill_1}]
+        set inst [odb::dbInst_create $block $master "eco_fill_$added"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+        incr added
+      }
+      set x [expr {max($x, $row_x + (($high - $row_x + $site - 1) / $site) * $site)}]
+      if {$x >= $row_end} {
+        break
+      }
+    }
+  }
+  global_connect
+  utl::info FLW 984 "$added fill cells added in the gaps."
 }

@@ -1,0 +1,10 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# EXTRACTION
+# Extraction reorders every wire of the block in memory, and the detailed
+# router cannot read such wires back, so the ECO stage reads this SPEF in a
+# session of its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco.spef

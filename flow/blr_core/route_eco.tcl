@@ -1,0 +1,81 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(TIMING_SDC_FILE)
+source $::env(BLOCK_DIR)/electrical.tcl
+source $::env(BLOCK_DIR)/eco_steps.tcl
+source $::env(BLOCK_DIR)/eco_route.tcl
+source $::env(BLOCK_DIR)/wire_digest.tcl
+
+# EXTRACTED PARASITICS
+read_spef $::env(RESULTS_DIR)/5_route_eco.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# STATE BEFORE THE REPAIR
+set before [block_state $block]
+set wires_before [wire_digest $block $::env(RESULTS_DIR)/5_route_eco_before.digest]
+set fillers [remove_filler_cells $block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# SLEW, CAPACITANCE AND FANOUT
+# Sign-off extraction reads slews up to 11% above this one, so the margin is 20%.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# HOLD IN BOTH MODES
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_shift_hold $::env(HOLD_SLACK_MARGIN)
+
+# LUMINANCE BUS
+# The bus keeps out of repair (flow SDC), so an output that trails lum_clk by
+# less than 1.50 ns at the fast corner on extracted wires gets one short
+# delay cell in front of its port buffer.
+trail_lum_bus $block 1.50
+global_connect
+
+# NEW NETS
+# The SPEF knows nothing of the nets that the repair made, and a fanout
+# buffer on a long net read 2.1 ns of slew once routed. They are repaired
+# again on placement estimates with a margin of 25%.
+estimate_parasitics -placement
+repair_design -slew_margin 25 -cap_margin 25 -verbose
+
+# LEGALIZATION AND ROUTING
+# Only new and resized cells move, the decaps go back wherever they still
+# fit, and only the nets whose pins changed or moved are routed again. The
+# plain fill cells stay out until the antenna repair has placed its diodes.
+legalize $block $masters
+restore_filler_cells $block $fillers
+set touched [touched_nets $block $before]
+utl::info FLW 980 "[llength $touched] nets touched by the repair."
+eco_route $block $touched
+fill_gaps $block
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# UNTOUCHED NETS
+# Every net whose wire differs from before the repair should be one that the
+# repair touched. The router may still move a neighbour to clear a rule, so
+# such nets are listed rather than refused.
+set wires_after [wire_digest $block $::env(RESULTS_DIR)/5_route_eco_after.digest]
+set names {}
+foreach net $touched {
+  dict set names [$net getName] 1
+}
+set changed [wire_changes $wires_before $wires_after]
+set strays [lmap name $changed {expr {[dict exists $names $name] ? [continue] : $name}}]
+utl::info FLW 982 "[llength $changed] nets with new wires, [llength $strays] of them untouched by the repair."
+foreach name $strays {
+  utl::warn FLW 983 "Wire of untouched net $name changed."
+}
+
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
