@@ -189,6 +189,9 @@ ci:
 # still show their own misses; make signoff then fails at the end.
 SIGNOFF_FAILED := $(abspath $(BUILD_DIR))/signoff.failed
 
+# SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff signoff-core signoff-chip signoff-scripts
 signoff: signoff-core signoff-chip signoff-scripts
 	$(MAKE) --no-print-directory handoff CORE_VARIANT=$(FLOW_VARIANT) HANDOFF_THREADS=$(NUM_CORES)
@@ -199,11 +202,11 @@ signoff-core:
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory flow-route-eco
 	$(MAKE) --no-print-directory flow-abstract
-	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS) || echo blr_core >> $(SIGNOFF_FAILED)
+	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo blr_core >> $(SIGNOFF_FAILED)
 
 signoff-chip: signoff-core
 	$(MAKE) --no-print-directory chip-gds
-	signoff run signoff/blr_chip.toml -j $(SIGNOFF_JOBS) || echo blr_chip >> $(SIGNOFF_FAILED)
+	signoff run signoff/blr_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo blr_chip >> $(SIGNOFF_FAILED)
 
 signoff-scripts: signoff-chip
 	$(MAKE) --no-print-directory -k check-scan check-xreset check-insertion check-insertion-chip \

@@ -128,7 +128,8 @@ proc restore_filler_cells {block fillers} {
 
 # LUMINANCE BUS
 # An output that trails lum_clk by less than the bound (ns) at the fast
-# corner gets one short delay cell in front of its port buffer.
+# corner gets short delay cells in front of its port buffer, three at most.
+# One cell left an output of the first ECO 0.07 ns short in sign-off.
 proc trail_lum_bus {block bound} {
   set clock_pin ""
   foreach iterm [[[$block findBTerm lum_clk] getNet] getITerms] {
@@ -149,26 +150,28 @@ proc trail_lum_bus {block bound} {
       }
     }
     set output_pin [get_pins "[$driver getName]/X"]
-    set arrival [expr {min([get_property $output_pin arrival_min_rise], [get_property $output_pin arrival_min_fall])}]
-    if {$arrival - $clock_arrival >= $bound} {
-      continue
+    for {set count 0} {$count < 3} {incr count} {
+      set arrival [expr {min([get_property $output_pin arrival_min_rise], [get_property $output_pin arrival_min_fall])}]
+      if {$arrival - $clock_arrival >= $bound} {
+        break
+      }
+      set index 0
+      while {[$block findInst "lum_trim$index"] != "NULL"} {
+        incr index
+      }
+      set buffer_input [$driver findITerm A]
+      set cell [odb::dbInst_create $block $delay_master "lum_trim$index"]
+      set net [odb::dbNet_create $block "lum_trim_net$index"]
+      [$cell findITerm A] connect [$buffer_input getNet]
+      $buffer_input disconnect
+      $buffer_input connect $net
+      [$cell findITerm X] connect $net
+      $cell setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+      $cell setPlacementStatus PLACED
+      utl::info FLW 960 [format "%s trailed lum_clk by %.3f ns at the fast corner, one delay cell added." \
+        [$bterm getName] [expr {$arrival - $clock_arrival}]]
+      incr added
     }
-    set index 0
-    while {[$block findInst "lum_trim$index"] != "NULL"} {
-      incr index
-    }
-    set buffer_input [$driver findITerm A]
-    set cell [odb::dbInst_create $block $delay_master "lum_trim$index"]
-    set net [odb::dbNet_create $block "lum_trim_net$index"]
-    [$cell findITerm A] connect [$buffer_input getNet]
-    $buffer_input disconnect
-    $buffer_input connect $net
-    [$cell findITerm X] connect $net
-    $cell setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
-    $cell setPlacementStatus PLACED
-    utl::info FLW 960 [format "%s trailed lum_clk by %.3f ns at the fast corner, one delay cell added." \
-      [$bterm getName] [expr {$arrival - $clock_arrival}]]
-    incr added
   }
   utl::info FLW 961 "$added delay cells added on the luminance bus."
 }

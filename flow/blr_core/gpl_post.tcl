@@ -8,7 +8,9 @@ set core [$block getCoreArea]
 # pulled eight of the east edge's output registers to the interpolators, up to
 # 800 um short of their pins, and the bus kept 0.76 ns of setup slack at
 # slow. Each output register therefore starts next to its pin, and the
-# detailed placer legalizes it there.
+# detailed placer legalizes it there. So do the buffers that the timing-driven
+# placer put between the register and the pin at the register's old place,
+# which otherwise leave a detour of twice that distance.
 set margin [expr {round(5.0 * $dbu)}]
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -17,6 +19,7 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set register "NULL"
+  set buffers {}
   while {$register == "NULL" && $net != "NULL"} {
     set driver "NULL"
     foreach iterm [$net getITerms] {
@@ -30,6 +33,7 @@ foreach bterm [$block getBTerms] {
     if {[[$driver getMaster] findMTerm SCD] != "NULL"} {
       set register $driver
     } elseif {[string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+      lappend buffers $driver
       set net [[$driver findITerm A] getNet]
     } else {
       break
@@ -41,7 +45,9 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
-  $register setLocation $x $y
+  foreach inst [concat $register $buffers] {
+    $inst setLocation $x $y
+  }
   incr moved
 }
 utl::info FLW 953 "$moved output registers moved next to their pins."

@@ -23,9 +23,14 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# SRAM PINS
+buffer_sram_outputs $block 0.050
+buffer_sram_inputs $block 0.30
+
 # SLEW, CAPACITANCE AND FANOUT
-# Sign-off extraction reads slews up to 11% above this one, so the margin is 20%.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# Sign-off extraction reads slews up to 11% above this one, and the diodes of
+# the antenna repair after the route add their load, so the margin is 30%.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 
 # HOLD IN BOTH MODES
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -33,17 +38,17 @@ repair_shift_hold $::env(HOLD_SLACK_MARGIN)
 
 # LUMINANCE BUS
 # The bus keeps out of repair (flow SDC), so an output that trails lum_clk by
-# less than 1.50 ns at the fast corner on extracted wires gets one short
-# delay cell in front of its port buffer.
-trail_lum_bus $block 1.50
+# less than 1.55 ns at the fast corner on extracted wires gets short delay
+# cells in front of its port buffer, as in the tree step.
+trail_lum_bus $block 1.55
 global_connect
 
 # NEW NETS
 # The SPEF knows nothing of the nets that the repair made, and a fanout
 # buffer on a long net read 2.1 ns of slew once routed. They are repaired
-# again on placement estimates with a margin of 25%.
+# again on placement estimates, which miss the detours, with a margin of 35%.
 estimate_parasitics -placement
-repair_design -slew_margin 25 -cap_margin 25 -verbose
+repair_design -slew_margin 35 -cap_margin 25 -verbose
 
 # LEGALIZATION AND ROUTING
 # Only new and resized cells move, the decaps go back wherever they still
