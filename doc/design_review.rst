@@ -84,8 +84,8 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
    * - R14
      - medium
      - One IOVDD pad serves 22 fast outputs on the south and east edges, so a simultaneous transition of most outputs can dip the I/O supply by several hundred millivolts through one bond wire.
-     - Two IOVDD and two IOVSS pads move from the west edge into the east edge among the luminance pads, and the east edge's two VDD and two VSS pads move to the west edge, so the 22 outputs have three IOVDD and four IOVSS pads beside them. Group sizes and signal positions are unchanged.
-     - pad list, and the simultaneous-switching estimate with 2 nH a lead (``make sso``): 0.22 V against 0.65 V before, bound 0.33 V
+     - I/O supply pads go among the luminance pads on both of their edges: one IOVDD and two IOVSS on the south edge, two of each on the east edge, so ``lum_data[9:8]`` move to the east edge. The east edge's core supply pads move to the west edge.
+     - pad list, and the switching estimate with 2 nH a lead and the rail resistance round the ring (``make sso``): worst pad 0.18 V, bound 0.33 V. The same model gives the first plan's ring 0.28 V, where the lumped count of this finding gave 0.65 V
    * - R15
      - high
      - The shift constraints held ``scan_en`` at 1, so no mode timed the capture cycle. In capture (``test_mode`` 1, ``scan_en`` 0) the clock muxes put the zone and SPI domains on ``tcon_clk``, and every crossing becomes a path between two branches of one tree. A crossing whose capture branch is later than its launch branch by more than its data path fails hold, so good dies fail their capture patterns while both modes sign off clean.
