@@ -60,17 +60,17 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - high
      - The luminance pads rise more slowly than they fall, so with a shared tree and 5% OCV hold against ``lum_clk`` at the pins fails at both corners, which only flat chip timing shows.
      - ``lum_clk`` comes from a tree branch about 0.7 ns ahead of the output registers, so data lags the clock by at least 0.5 ns at the pins.
-     - flat timing of the assembled chip on final netlists and parasitics (``make flat-timing``): data trails ``lum_clk`` by at least 1.48 ns at slow and 0.59 ns at fast, hold +1.07 and +0.09 ns (Trevally-BLR board timing sheet)
+     - flat timing of the assembled chip on final netlists and parasitics (``make flat-timing``, release 1.0): data trails ``lum_clk`` by at least 2.65 ns at slow and 0.94 ns at fast, hold +2.21 and +0.43 ns (Trevally-BLR board timing sheet)
    * - R10
      - high
      - With minimum input delay 0 and about 1.45 ns of insertion at fast, the line and frame start inputs miss hold by about 1.4 ns and the zone port by 0.3 ns, which block budgets counted from the mean arrival would hide.
      - Block port budgets are derived from the chip and timed against the clock pin with the pads' delays, so the block repairs hold at its inputs.
-     - ``blr_core`` sign-off with those budgets (hold met at every corner), and flat timing of the assembled chip: line and frame start hold +1.45 ns at slow and +0.56 ns at fast
+     - ``blr_core`` sign-off with those budgets (hold met at every corner), and flat timing of the assembled chip (release 1.0): line and frame start hold +2.10 ns at slow and +0.83 ns at fast
    * - R11
      - medium
      - Twelve luminance pads and their supplies fill the east edge to its north end, far from the output registers.
-     - 15 TCON signals and IOVSS on the south edge, 10 luminance pads with IOVDD and IOVSS in the southern 12 east slots, the psum stack 40 um from the east edge.
-     - pin side check of the placed block in CI, the pad list, and flat timing of the luminance outputs (setup +1.35 ns at slow)
+     - 13 TCON signals and three I/O supply pads on the south edge, the other 12 luminance pads with their I/O supply pads on the east edge, every block pin facing its pad, the psum stack 40 um from the east edge, and each output register placed at its pin.
+     - pin check of the placed block in CI against the pad ring table, the pad list, and flat timing of the luminance outputs (release 1.0: setup +1.00 ns at slow)
    * - R12
      - high
      - Frame start arrives with 1,000 of 2,880 bytes in. The other 1,880 arrive during active lines, are stored as the start of a new field, and the next complete burst then scrambles the field.
@@ -90,4 +90,4 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - high
      - The shift constraints held ``scan_en`` at 1, so no mode timed the capture cycle. In capture (``test_mode`` 1, ``scan_en`` 0) the clock muxes put the zone and SPI domains on ``tcon_clk``, and every crossing becomes a path between two branches of one tree. A crossing whose capture branch is later than its launch branch by more than its data path fails hold, so good dies fail their capture patterns while both modes sign off clean.
      - ``scan_en`` is left free in the shift constraints of both levels, with ``test_mode`` at 1, so one mode times shift and capture. The flow repairs hold in that mode as well as in func, at both corners, in one database.
-     - sign-off of the shift mode on both levels, setup and hold at slow and fast
+     - sign-off of the shift mode on both levels, setup and hold at slow and fast (release 1.0: ``blr_core`` hold +0.043 ns at fast, flat chip +0.043 ns); the chip of sign-off 4 failed it by 0.73 ns at slow and 0.51 ns at fast

@@ -246,3 +246,28 @@ Detailed routing ends with no router or antenna violation, 1,806,012 um of wire 
 The figures above are the flow's own, before the electrical ECOs.
 On the adopted block after the slew trim ECO, sign-off reads setup +0.847 ns and hold +0.036 ns over both modes and all corners, with no slew, capacitance or fanout miss, and 56.8% utilization with the SRAMs (cells without fill and decaps).
 The worst clock slew at a register or SRAM pin is 129 ps at the typical corner.
+
+The table above is the run before the pins faced their pads.
+The block of release 1.0 (record release_1_0) came from the flow with its repairs in the stages and the one ECO stage, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+   * - synthesis
+     - 0:30
+   * - global placement, with the output registers moved to their pins
+     - 1:11
+   * - clock tree and repair in both modes
+     - 5:48
+   * - global route and its repairs
+     - 4:14
+   * - detailed routing, with decaps placed before it
+     - 22:13
+   * - ECO stage: extraction in its own session, then repair and the route of 371 nets
+     - 2:39 and 12:29
+   * - final report
+     - 2:16
+
+Its sign-off gives setup +0.709 ns at slow and hold +0.043 ns at fast over both modes, no slew, capacitance or fanout miss, and 2.096 ns from the clock pin to the deepest register at slow.

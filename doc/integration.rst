@@ -6,7 +6,7 @@ It has 42 signal pins with the chip's signal names (19 inputs, 23 outputs), thre
 Its supply pins are TopMetal1 straps, and its signals route on Metal2 to Metal5.
 ``blr_chip`` places it R0 at (373.92, 371.70) um in a 2,180 um die, inside a core ring fed from the pad ring.
 
-Measured figures come from the runs named beside them, on the adopted block (variant ``trim3``) unless the run says otherwise, and each sits in a table.
+Measured figures come from the runs named beside them, on the block of release 1.0 (``make signoff`` from a clean checkout of commit a23516e, record release_1_0) unless the run says otherwise, and each sits in a table.
 The floorplan, grid and tree inside the block are in the blr_core floorplan and layout notes and are not repeated here.
 
 Outline
@@ -66,7 +66,6 @@ The exact pin boxes are in the LEF view.
 The pin positions hold only for a parent that places the block where ``blr_chip`` does, against the same pad ring.
 For another ring we edit the pad ring table and rebuild the block from its floorplan, since the pins are placed in the flow and not in the views.
 The pad list by edge and the bond order are in the Trevally-BLR pad ring (sections Edges and Bond order).
-The block of the runs named in these notes still has the earlier arrangement of the blr_core floorplan and layout notes (section Pins).
 
 The block's antenna repair sees only the wires inside it.
 Each input net therefore has an antenna diode (``sg13g2_antennanp``), placed at the core edge next to the pin unless the net already had one (``flow/blr_core/port_diodes.tcl``), so that the parent's wire meets it on the pin's layer.
@@ -118,7 +117,7 @@ Keep-outs, halos and fill
 The LEF view blocks the whole outline on Metal1 to TopMetal1.
 A parent places nothing inside the outline and routes over it on TopMetal2 only, which carries its supply straps.
 Signals reach the pins from outside the edge on the pin layer.
-``blr_chip`` keeps its signal wiring at Metal5 and below, and ``make check-layers`` checks that on the routed chip.
+``blr_chip`` keeps its signal wiring at Metal5 and below, and the sign-off command holds the chip to that with its wire length goals for TopMetal1 and TopMetal2.
 
 Each SRAM has a 40 um hard placement blockage as its halo (``flow/blr_core/macro_halos.tcl``), clipped to the core.
 The halos lie inside the outline and hold no cells.
@@ -136,10 +135,10 @@ Activ and GatPoly are a different matter, because the block alone stays under th
      - run
    * - Activ / GatPoly over the block
      - 28.7% / 16.2%
-     - slew trim ECO, variant ``trim2`` (not counted on ``trim3``)
+     - slew trim ECO, variant ``trim2``, an earlier block (not counted on the release block)
    * - Activ / GatPoly over the ``blr_chip`` die, kit minimum 35% / 15%
      - 36.2% / 18.6%
-     - sign-off 4
+     - release 1.0
 
 Clock pin and insertion delay
 -----------------------------
@@ -160,27 +159,27 @@ The block's tree may take 2.8 ns of it from its pin, which leaves 0.7 ns outside
      - fast
      - run
    * - block pin to the deepest register or SRAM (``make check-insertion``)
-     - 2.10 ns
-     - not recorded
-     - sign-off 4
+     - 2.096 ns
+     - 1.020 ns
+     - release 1.0
    * - block pin to the deepest register, flow's extraction
      - 2.04 ns
      - 0.88 ns
      - final run 1 (before the ECOs)
    * - chip pad to the deepest register or SRAM, flat (``make check-insertion-chip``)
-     - 2.84 ns
-     - 1.25 ns
-     - sign-off 4
+     - 2.533 ns
+     - 1.149 ns
+     - release 1.0
    * - left for the pad and parent wiring, 3.5 ns less the block pin figure
      - 1.40 ns
      -
-     - sign-off 4
+     - release 1.0
    * - taken by the pad and wiring of ``blr_chip``, chip less block figure
-     - about 0.74 ns
+     - about 0.44 ns
      -
-     - sign-off 4
+     - release 1.0
 
-The two sign-off 4 figures are measured separately, the block figure with a ``sg13g2_buf_2`` driving the pin, and their difference is an estimate.
+The two release 1.0 figures are measured separately, the block figure with a ``sg13g2_buf_2`` driving the pin, and their difference is an estimate.
 With this block a parent has more than the 0.7 ns for its pad and wiring at the slow corner, but a block rebuilt up to its 2.8 ns budget would leave only 0.7 ns.
 The port budgets below count from the clock pin of the block, and the parent's clock delay to that pin moves the input and output windows with it (Trevally-BLR design review, R10).
 
@@ -204,13 +203,13 @@ The reasons for the branch are in the blr_core floorplan and layout notes (secti
      - 0.32 ns
      - final run 1 (before the ECOs)
    * - earliest change of the bus after ``lum_clk`` at the chip pins
-     - 1.487 ns
-     - 0.593 ns
-     - sign-off 4, flat (Trevally-BLR board timing sheet)
+     - 2.649 ns
+     - 0.936 ns
+     - release 1.0, flat (Trevally-BLR board timing sheet)
    * - latest change of the bus after ``lum_clk`` at the chip pins
-     - 4.504 ns
-     - 1.988 ns
-     - sign-off 4, flat (Trevally-BLR board timing sheet)
+     - 4.809 ns
+     - 2.100 ns
+     - release 1.0, flat (Trevally-BLR board timing sheet)
 
 The parent must define ``lum_clk`` as a clock generated from ``tcon_clk`` (divide by 1) on its ``lum_clk`` port and time the bus against it, as ``constraints/blr_chip_func.sdc`` does.
 The Liberty views give ``lum_clk`` as a plain output with one rising-edge arc from ``tcon_clk``.
@@ -286,7 +285,7 @@ The budgets live in the constraints, not in the Liberty views.
 * The LEF view holds no timing.
 * The chip budgets are in ``constraints/blr_chip_func.sdc`` and ``constraints/blr_chip_shift.sdc``.
 
-The block meets its budgets in both modes at all corners, with a worst setup slack of +0.847 ns and a worst hold slack of +0.036 ns over all its paths (sign-off 4).
+The block meets its budgets in both modes at all corners, with a worst setup slack of +0.709 ns and a worst hold slack of +0.043 ns over all its paths (release 1.0).
 The figures at the chip pins for each interface are in the Trevally-BLR board timing sheet.
 
 Scan and test ports
@@ -340,7 +339,7 @@ The views hold no shift arcs, and shift and capture are timed flat (``make flat-
      - placement 1
    * - checks of the scan shift simulation through all chains (``make check-scan``)
      - 39 passed
-     - sign-off 4
+     - release 1.0
 
 The pads that carry scan are listed in the Trevally-BLR pad ring (section Scan), and the ports in the Trevally-BLR interface specification (section Ports).
 
@@ -380,20 +379,20 @@ The static drop budget is 3% per rail, shared as 1% for the parent's ring and st
      - value
      - run
    * - block power, workload bench (``test=workload``) at the typical corner
-     - 20.97 mW
-     - sign-off 4
+     - 21.22 mW
+     - release 1.0
    * - window of the workload bench over which power is taken
      - 1.306 ms to 2.367 ms
-     - sign-off 4
+     - release 1.0
    * - part of the block power in the clock
-     - 10.9 mW of 20.9 mW
-     - sign-off 1 (block of final run 1)
+     - 11.13 mW of 21.22 mW
+     - release 1.0
    * - block static drop, VDD / VSS, budget 2%
-     - 0.074% / 0.033%
-     - sign-off 4
+     - 0.086% / 0.040%
+     - release 1.0
    * - chip static drop, VDD / VSS, budget 1%
-     - 0.115% / 0.112%
-     - sign-off 4
+     - 0.116% / 0.113%
+     - release 1.0
    * - chip grid drop with 0.2 W assumed in the block, VDD / VSS
      - 0.84% / 0.89%
      - blr_chip supply grid
@@ -404,7 +403,7 @@ The last row shows that a grid like that of ``blr_chip`` keeps under 1% with abo
 Views and how to rebuild them
 -----------------------------
 
-The block is rebuilt to its final database with ``make flow-final``, ``make flow-hold-eco``, ``make flow-electrical-eco`` (twice) and ``make flow-slew-eco``, in the order that ``make signoff`` runs them.
+The block is rebuilt to its final database with ``make flow-final`` and ``make flow-route-eco``, in the order that ``make signoff`` runs them.
 ``FLOW_VARIANT`` selects the variant (``base`` by default).
 
 ``make flow-abstract`` writes the LEF and the three Liberty views under ``build/blr_core/views`` from the final database and its parasitics (``flow/blr_core/write_views.tcl``).
@@ -447,7 +446,7 @@ It stops if any input view is missing or empty, and ``CORE_VARIANT`` and ``HANDO
 ``MANIFEST.tsv`` at the top of the folder lists each file with its size and SHA-256.
 The readback first runs on a copy with the LEF cut in half and a chip SPEF with a net that the netlist lacks, and must fail there.
 It then checks the manifest, the LEF pins against the netlist ports, the GDS, the supply netlist, and timing of each level, mode and corner with its SPEF.
-No run of ``make handoff`` is recorded yet.
+In the clone of the release 1.0 run, ``make handoff`` wrote 20 views and passed all 14 reads, after the check had failed on the bad copy (record release_1_0).
 
 What the views do not cover
 ---------------------------

@@ -288,3 +288,43 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      - 548,580
      - ``release_1.rst``
+   * - flow 2
+     - ``blr_core``
+     - pins facing the pads, capture timed in shift, repairs in the flow's stages; sign-off 27 passed, slew (34 pins), one SRAM load and luminance output hold missed
+     - +0.761 (sign-off)
+     - 0
+     - -0.141 (sign-off)
+     - 0
+     - 0
+     - 550,380
+     - ``blr_core_flow_2.rst``
+   * - ECO route probes
+     - ``blr_core``
+     - cause of DRT-1010 found on copies of ``trim3``; only the touched nets routed again
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``blr_core_eco_4.rst``
+   * - flow 3 with the ECO stage
+     - both
+     - output registers at their pins and one ECO stage (141 nets routed again); sign-off 27 passed, ``lum_data[16]`` setup, ``lum_data[15]`` hold, slew (9 pins at 1.025 ns) and two SRAM loads missed; the chip around it passed every check but levels and record
+     - +0.779 / +0.817 flat (sign-off)
+     - 0
+     - -0.070 (sign-off)
+     - 0
+     - 0
+     - 551,300
+     - ``signoff_3.rst``
+   * - release 1.0
+     - both
+     - ``make signoff`` from a clean checkout of a23516e in 1 h 29 min: SIGNOFF PASS at both levels (29 and 30 checks), every project check passed but the board sheet, then written from the run; ``signoff run --release`` on both levels
+     - +0.709 / +1.028 (sign-off)
+     - 0
+     - +0.043 / +0.440 (sign-off)
+     - 0
+     - 0
+     - 551,740
+     - ``release_1_0.rst``
