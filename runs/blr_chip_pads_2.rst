@@ -54,7 +54,8 @@ The first plan's ring, which the lumped count had failed at 0.65 V, passes under
 The estimate therefore no longer fails on that arrangement, and ``make sso`` shows its own failure on the ring with one IOVDD pad instead.
 The rails' and the leads' inductance in the split, and the mutual inductance of neighbouring leads, are left out.
 
-Not run
--------
+Result
+------
 
-The chip with this ring is judged by its own sign-off run (record signoff_3).
+The chip with this ring passed its whole sign-off in the release run (record release_1_0), with 2,285 um of signal wire between pads and block pins in all, against 13,228 um on the old ring (sign-off 4).
+The flat insertion from the ``tcon_clk`` pad fell from 2.842 to 2.533 ns at slow.
