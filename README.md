@@ -6,27 +6,36 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 ![blr_core routed](runs/blr_core_final.png)
 
-`blr_core` routed (slew trim ECO, the adopted block): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer.
+`blr_core` routed (release 1.0): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
-**Status: `blr_core` signed off, `blr_chip` not signed off.** The whole sign-off run of `blr_core` gives SIGNOFF PASS with 29 checks passed, among them timing in both modes at all corners, slew, capacitance and fanout, DRC, LVS, antennas, IR drop, equivalence, gate-level simulation, coverage and mutants, and its figures are recorded in `runs/signoff.csv`. `blr_chip` has a sealed and filled GDS around that block, and its verdict is SIGNOFF OPEN: 29 checks pass, among them DRC with every density rule, LVS, antennas, IR drop, timing and the level check. The one open item, in `signoff/pending`, starts with `tool:`: the sign-off command counts the chip's ports, which are the kit's TopMetal2 bond pads, as signal wiring above Metal5. `make check-layers` stands in for it: none of the 42 signal nets of the chip is wired above Metal5, and every port pin above Metal5 lies on a bond pad. The same sign-off run reports 0 um of signal wire on TopMetal1 and TopMetal2. A stricter copy of the kit's antenna deck, run on the chip GDS as a probe, found one net over its limit on the earlier block and none on the adopted one, whose port diodes sit at the pins (record blr_chip_antenna_1). `make signoff` has rebuilt both levels from a clean checkout of an earlier commit in 2 hours 18 minutes, with the same verdicts as the block then adopted, and rebuilt `blr_core` with the slew trim ECO from a later one in 2 hours 23 minutes to a block that passes every check but the record, which that commit did not have yet (record release_1). The RTL is frozen.
+**Release 1.0: both levels signed off.** `make signoff` from a clean checkout of commit a23516e rebuilt both levels from the RTL in 1 hour 29 minutes and gave SIGNOFF PASS for `blr_core` (29 checks) and `blr_chip` (30 checks), and `signoff run --release` then passed on the same databases (30 and 31 checks). Every project check passed in that run except the board timing sheet, which at that commit still held the previous chip's figures; the sheet was then written from the run's flat timing, its check and `make handoff` passed in the same clone, and the sheet and `runs/signoff.csv` were committed (record release_1_0). The later commits change only documents, records and pictures. The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. `signoff/pending` is empty. `make check-layers`, which stood in for the sign-off check of the chip's top layer, is retired: the locked limits now give the chip TopMetal2 as its top layer, where its bond pads are, and two goals of the sign-off command hold its signal wire on TopMetal1 and TopMetal2 at 0 um. The RTL is frozen.
+
+Open against this round's own goals, not against any limit:
+
+- Setup slack at slow is +0.709 ns on the luminance bus, 0.14 ns less than the +0.847 ns of the previous block. With the output registers now beside their pins, the delay cells that hold the bus behind `lum_clk` at the fast corner cost 2.3 to 3.2 times as much at the slow corner (record release_1_0).
+- The ECO stage routes only the nets that it touched, but the detailed router still moves some neighbours, and the antenna repair after its route adds diodes: 245 untouched nets got a new wire in the release run, each listed by the stage's wire digest (records blr_core_eco_4 and release_1_0).
+- The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V), so it no longer fails on that arrangement. It fails on a ring with one IOVDD pad, which `make sso` checks (record blr_chip_pads_2).
 
 ## Targets
 
-Sign-off figures come from the whole `signoff run` of each level on the adopted block (run sign-off 4), with extracted parasitics, one session per mode and corner, and 5% derates.
+Figures come from the release run of commit a23516e (record release_1_0): the whole `signoff run` of each level with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | setup +0.847 ns at slow, worst over both modes | `blr_core` sign-off 4 |
-| hold | fast corner, 50 ps uncertainty | +0.036 ns | `blr_core` sign-off 4 |
+| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | `blr_core` setup +0.709 ns, `blr_chip` +1.028 ns, worst over both modes | release 1.0, sign-off |
+| hold | fast corner, 50 ps uncertainty | `blr_core` +0.043 ns, `blr_chip` +0.440 ns | release 1.0, sign-off |
+| modes | functional and scan shift with full scan | both timed at all corners; shift leaves `scan_en` free, so it also times capture (setup +3.394 ns, hold +0.043 ns); 8 chains, 39 shift checks passed | release 1.0, sign-off and `make check-scan` |
 | field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
 | line latency | at most 9 cycles | 7 cycles on every checked line | bench `test=workload`, `test=lines` |
-| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.84 ns at slow and 1.25 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block tree 2.10 ns at slow | `make check-insertion-chip`, `make check-insertion` |
-| utilization | die sized for 53% at RTL freeze | 53.0% at sizing (placed cells); 56.8% routed, without fill and decaps | floorplan 1, sign-off 4 |
-| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.07% (VDD) at 21.0 mW; chip 0.11% (VDD and VSS) | sign-off 4 |
-| package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS | chip gds |
-| size | about 31,000 cells, lanes 6 to 10 | 30,628 cells at synthesis with 8 lanes, 36,648 routed without fill and decaps | synth 1, slew trim ECO |
-| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density 36.2% Activ and 18.6% GatPoly over the die | sign-off 4 |
-| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data trails `lum_clk` by at least 0.59 ns; figures in the board timing sheet | `make flat-timing` |
+| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.533 ns at slow and 1.149 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block 2.096 ns at slow | release 1.0, `make check-insertion-chip`, `make check-insertion` |
+| utilization | die sized for 53% at RTL freeze | 53.00% of the core with placed cells and SRAMs | release 1.0, `make check-utilization` |
+| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.086% (VDD) at 21.2 mW on the workload; chip 0.116% | release 1.0, sign-off |
+| package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS, clock pad eighth of the south edge | Trevally-BLR pad ring |
+| edges | TCON south and south end of east, zone north, SPI, reset and test west, supplies on all four | as required, with the east edge full of luminance pads and I/O supply pads; switching estimate 0.18 V worst pad against 0.33 V | Trevally-BLR pad ring, `make sso` |
+| size | about 31,000 cells, lanes 6 to 10 | 30,628 cells at synthesis with 8 lanes; 551,740 um2 of cells routed | synth 1, release 1.0 |
+| layers | signals on Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 at both levels | release 1.0, sign-off |
+| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density Activ 36.2%, GatPoly 18.6% | release 1.0, sign-off |
+| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data changes 0.94 ns after `lum_clk` at the earliest; figures in the board timing sheet | release 1.0, `make flat-timing` |
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
 
@@ -55,10 +64,12 @@ The test command is `bash .ci/run`, which runs `make ci`: the model's checks, th
 | `make function-core`, `make function-chip` | `signoff run --only` the function checks |
 | `make flow-synth`, `make flow-place`, `make ci-place` | the block flow to synthesis, to detailed placement, through global placement with checks |
 | `make early-core`, `make early-chip` | `signoff run --early` on the placed block and on the chip netlist |
-| `make flow-final`, `make flow-hold-eco`, `make flow-electrical-eco`, `make flow-slew-eco`, `make flow-abstract` | the block to GDS, its ECOs on the routed block, and its LEF and Liberty views |
+| `make flow-final`, `make flow-route-eco`, `make flow-abstract` | the block to GDS, its one ECO stage on the routed block, and its LEF and Liberty views |
 | `make chip-gds` | the chip's pad ring, routing, seal ring and fill around the block |
-| `make check-scan`, `check-xreset`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-tm2`, `check-layers`, `sso`, `flat-timing` | the project's own checks |
-| `make signoff` | every level from a clean checkout to GDS, ECOs included, then `signoff run` on both levels and the project's own checks (about 2.5 hours on 8 threads) |
+| `make check-scan`, `check-xreset`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing` | the project's own checks |
+| `make board-timing` | writes the tables of the board timing sheet from the last flat timing |
+| `make signoff` | every level from a clean checkout to GDS, the ECO stage included, then `signoff run` on both levels, the project's own checks and the hand-off (1.5 hours on 8 threads); `SIGNOFF_RECORD=--record` records the figures |
+| `make handoff` | every view for chip integration, packaging and the board under `build/handoff`, with a manifest, each read back once |
 
 Tools needed: the `signoff` command (1.6d), OpenROAD-flow-scripts with the ihp-sg13g2 platform and OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 Only a SIGNOFF PASS from `signoff` counts as signed off.
@@ -69,7 +80,8 @@ The documents in `doc/` are reStructuredText engineering notes:
 
 - Trevally-BLR design plan: the specification, with arithmetic, timeline, resets, clocks and unit interfaces
 - Trevally-BLR interface specification: ports, protocols, registers and the outcome where requests meet
-- blr_core floorplan and placement: floorplan, pins, power grid, utilization and scan of the block
+- blr_core floorplan and layout: floorplan, pins, power grid, utilization, scan, clock tree, repairs and the ECO stage of the block
+- blr_core integration notes: what a parent needs to place the block, and what its views leave out
 - Trevally-BLR design review: review findings and the test or run that covers each
-- Trevally-BLR pad ring: pad list by edge, bond order, supplies, die and rings
-- Trevally-BLR board timing sheet: the figures at the chip's pins for each interface, from flat timing
+- Trevally-BLR pad ring: pad list by edge, bond order, supplies, switching estimate, die, rings and fill
+- Trevally-BLR board timing sheet: the figures at the chip's pins for each interface, written by a script from flat timing of the assembled chip
