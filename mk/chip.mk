@@ -116,13 +116,14 @@ chip-image: $(CHIP_BUILD)/blr_chip_route.odb
 	convert $(CHIP_BUILD)/blr_chip_route.png -colors 64 runs/blr_chip_final.png
 
 # OWN CHECKS
-# Each check first runs on a bad case and must fail there.
+# Each check first runs on a bad case and must fail there. The block may hold no TopMetal2 at all.
 check-tm2: $(CHIP_BUILD)/blr_chip.gds
 	mkdir -p $(CHIP_SCRATCH)
 	$(CHIP_PYTHON) scripts/check_tm2_spacing.py --draw $(CHIP_SCRATCH)/tm2_cases.gds
 	! $(CHIP_PYTHON) scripts/check_tm2_spacing.py $(CHIP_SCRATCH)/tm2_cases.gds
 	$(CHIP_PYTHON) scripts/check_tm2_spacing.py $(CHIP_BUILD)/blr_chip.gds
-	$(if $(CHIP_CORE_GDS),$(CHIP_PYTHON) scripts/check_tm2_spacing.py $(CHIP_CORE_GDS),@echo "check-tm2: no block GDS"; exit 1)
+	! $(CHIP_PYTHON) scripts/check_tm2_spacing.py --none $(CHIP_SCRATCH)/tm2_cases.gds
+	$(if $(CHIP_CORE_GDS),$(CHIP_PYTHON) scripts/check_tm2_spacing.py --none $(CHIP_CORE_GDS),@echo "check-tm2: no block GDS"; exit 1)
 
 # The switching estimate runs first on a ring with a single IOVDD pad, where it must fail.
 sso:

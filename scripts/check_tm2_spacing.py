@@ -55,6 +55,7 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--top", help="cell to check, by default the single top cell")
     parser.add_argument("--draw", action="store_true", help="write the test cases to GDS and stop")
+    parser.add_argument("--none", action="store_true", help="fail on any TopMetal2 shape, for the block")
     args = parser.parse_args()
 
     if args.draw:
@@ -87,6 +88,20 @@ def main():
         if index is not None:
             metal.insert(top.begin_shapes_rec(index))
     metal.merge()
+
+    # The block's grid ends on TopMetal1, and the chip's TopMetal2 straps cross it.
+    if args.none:
+        if metal.is_empty():
+            print(f"{args.gds}: cell {top.name}, no TopMetal2 shape, as the block's plan requires")
+            summary(1, 0)
+            return 0
+        for box in list(metal.each())[:20]:
+            box = box.bbox()
+            print(f"violation: TopMetal2 shape in the block at ({box.left * dbu:.3f}, {box.bottom * dbu:.3f}) "
+                  f"to ({box.right * dbu:.3f}, {box.top * dbu:.3f})")
+        print(f"{args.gds}: cell {top.name}, {metal.count()} TopMetal2 shapes where none may be")
+        summary(0, metal.count())
+        return 1
 
     # Opening by half the width keeps only the parts wider than 5 um, one
     # database unit beyond so that exactly 5 um counts as narrow.

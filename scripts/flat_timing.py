@@ -80,13 +80,20 @@ def pin_times(direction, check, slack, window):
     return clock - data if check == "setup" else data - clock
 
 
+# Digest of the design content of the netlists and parasitics. A SPEF's *DATE line holds the time of its
+# extraction and is left out, and so are the files' paths, so that a rebuild of one commit gives one digest.
+def content_digest(paths):
+    digest = hashlib.sha256()
+    for path in paths:
+        with open(path, "rb") as stream:
+            for line in stream:
+                if not line.startswith(b"*DATE "):
+                    digest.update(line)
+    return digest.hexdigest()
+
+
 def write_board_figures(path, inputs, results, verdicts):
     inputs = list(dict.fromkeys(input_path.absolute() for input_path in inputs))
-    digest = hashlib.sha256()
-    for input_path in inputs:
-        with open(input_path, "rb") as stream:
-            for block in iter(lambda: stream.read(1 << 20), b""):
-                digest.update(block)
     groups = {}
     for group, (mode, direction, largest, least) in BUDGETS.items():
         corners = {}
@@ -112,7 +119,7 @@ def write_board_figures(path, inputs, results, verdicts):
             most = max(figures["lag"]["most"], key=figures["lag"]["most"].get)
             lag[corner] = {"least": figures["lag"]["least"][least], "least_pin": least,
                            "most": figures["lag"]["most"][most], "most_pin": most}
-    board = {"inputs": [str(input_path) for input_path in inputs], "inputs_sha256": digest.hexdigest(),
+    board = {"inputs": [str(input_path) for input_path in inputs], "content_sha256": content_digest(inputs),
              "corners": list(CORNERS), "passed": verdicts.passed, "failed": verdicts.failed,
              "groups": groups, "lag": lag}
     path.write_text(json.dumps(board, indent=1) + "\n")

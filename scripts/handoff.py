@@ -233,10 +233,12 @@ def check_timing(verdicts, arguments, level, corner, mode):
     ran, warnings, figures, log = session("sta", label, settings, arguments)
     unannotated = figures.get("unannotated", ["none"])
     setup = [float(value) for value in figures.get("setup_slack", [])]
+    hold = [float(value) for value in figures.get("hold_slack", [])]
     detail = f"{log}: " + (warnings[0] if warnings else "no result" if not ran else
-                           f"unannotated {' '.join(unannotated)}")
-    ok = ran and not warnings and unannotated[0] == "0" and setup and abs(setup[0]) < 1e6
-    verdicts.check(label, ok, f"{spef.name}, setup slack {setup[0]:.3f} ns" if ok else detail)
+                           f"unannotated {' '.join(unannotated)}" if unannotated[0] != "0" else "no slack")
+    ok = ran and not warnings and unannotated[0] == "0" and setup and hold and max(abs(setup[0]), abs(hold[0])) < 1e6
+    verdicts.check(label, ok, f"{spef.name}, setup slack {setup[0]:.3f} ns, hold slack {hold[0]:.3f} ns"
+                   if ok else detail)
 
 
 def check_supply_netlist(verdicts, arguments, level):
