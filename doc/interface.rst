@@ -175,7 +175,7 @@ Registers
 
 Addresses count 32-bit words.
 Unlisted addresses read 0 and ignore writes.
-``CONTROL``, ``STATUS``, ``FIELD_COUNT`` and ``FIELD_CYCLES`` are cleared by ``rst_n`` alone.
+``CONTROL``, ``STATUS``, ``FIELD_COUNT``, ``FIELD_CYCLES`` and ``LUM_FORCE`` are cleared by ``rst_n`` alone.
 ``LEVEL_COUNT`` and ``LINE`` show live counters, which the zone and engine soft resets clear to 0 and 1080.
 
 .. list-table::
@@ -188,7 +188,7 @@ Unlisted addresses read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - read
-     - 0x424C5201
+     - 0x424C5202, whose low byte is the revision (2)
    * - 0x0001
      - ``CONTROL``
      - read, write
@@ -213,6 +213,10 @@ Unlisted addresses read 0 and ignore writes.
      - ``LINE``
      - read
      - bits 10:0, the current line number
+   * - 0x0007
+     - ``LUM_FORCE``
+     - read, write
+     - bit 15 ``ENABLE``, bits 9:0 ``VALUE``; other bits read 0
    * - 0x0100 to 0x01FF
      - ``TAP``
      - read, write
@@ -221,6 +225,27 @@ Unlisted addresses read 0 and ignore writes.
 ``FIELD_LATE`` is set by a frame start that comes while the engine runs.
 Bits 0 to 3 of ``STATUS`` stay set until written with 1; if a flag's event comes in the same cycle as its clear, the flag stays set.
 ``CONTROL.ZONE_RESET`` and ``CONTROL.ENGINE_RESET`` hold their parts in reset while they are 1.
+
+Revision 1 (release 1.0) has no ``LUM_FORCE``, and address 0x0007 reads 0 there.
+
+Forced luminance
+----------------
+
+``LUM_FORCE`` gives a flat backlight for bring-up and for the TCON's calibration of its LCD compensation.
+While ``LUM_FORCE.ENABLE`` is 1, every word of a line carries ``VALUE`` in both pixels, so ``lum_data[9:0]`` and ``lum_data[19:10]`` both equal ``VALUE``.
+``lum_valid``, the line latency, the number of words and ``lum_clk`` are the same as with the field.
+The field engine, the zone port and the tap memory go on exactly as before, so the field is ready when ``ENABLE`` returns to 0.
+
+A line is either wholly forced or wholly field, because a write to ``LUM_FORCE`` applies from a line start and never inside a line.
+An SPI write reaches the core through a synchronizer, so its core cycle depends on the phase of ``spi_sclk``.
+At the ports the rule is a window around the clock edge at which the input register takes a line start:
+
+* a write whose 56th bit comes at least 3 core cycles (30 ns) before that edge applies from that line;
+* a write whose 56th bit comes after that edge applies from the next line;
+* a write whose 56th bit comes between the two applies from either.
+
+The engine and zone soft resets leave ``LUM_FORCE`` as it is.
+While ``ENGINE_RESET`` is 1 no words come out, and the lines after its release follow ``LUM_FORCE``.
 
 Tap memory
 ----------
@@ -262,3 +287,5 @@ Shared resources
      - the transfer is lost from the reset on; nothing is taken while the bit is 1; the first byte or line start after release is taken normally
    * - ``rst_n`` low during an SPI transfer
      - the transfer is lost; the next transfer after release works
+   * - SPI write to ``LUM_FORCE`` against a line start
+     - the window in Forced luminance decides the first line that the write applies to; no line mixes forced and field words

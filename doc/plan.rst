@@ -186,6 +186,24 @@ Output word t (0 to 959) of a line carries pixel 2t in ``lum_data[9:0]`` and pix
 The first four column values of a line are formed before its line start, so the first word needs no field buffer read.
 They are formed for the next line after every line, and for line 0 as well, and both sets are formed again whenever the engine completes a field.
 
+Forced luminance
+----------------
+
+Release 1.1 adds ``LUM_FORCE``, which replaces every word of a line with one value for the TCON's bring-up and calibration.
+``blr_csr`` holds the register, and ``blr_lum_out`` keeps a copy of it (``forced`` and ``forced_value``) that it loads in the cycle after each line start pulse of ``blr_line_timing``.
+While the copy is enabled, the output registers take ``{forced_value, forced_value}`` in place of the pixel pair, and ``lum_valid`` and everything ahead of the output registers run as before.
+
+The copy changes only at a line start, so a line is never mixed.
+A line ended early by a new line start has its last word in the output register one cycle after that start, which is before the copy changes.
+In core cycles the rule is:
+
+* let edge N be the clock edge at which the input register takes a line start, so that the line start pulse is high between edges N + 1 and N + 2;
+* a ``LUM_FORCE`` write that the register takes at edge N + 1 or earlier applies from that line, and one that it takes later applies from the next.
+
+An SPI write reaches ``blr_csr`` three core edges after the first edge that samples its request toggle, which gives the window at the ports in the interface specification.
+The assertion ``line_forced_state`` in ``blr_lum_out`` holds the rule in every simulation.
+Release 1.0 is revision 1 (``ID`` 0x424C5201) and has neither the register nor the copy.
+
 Line and frame timeline
 -----------------------
 
