@@ -330,3 +330,37 @@ Fill does lie under the bond pads, on two layers.
 A bond pad is solid metal from Metal2 to TopMetal2, so the kit's metal fill keeps those layers clear of it but fills Metal1 below it, about half of the pad's area.
 The GatPoly bars of the band run under the pads too, about two thirds of their area, and no Activ lies under any pad.
 The kit's pad rules allow both: Pad.jR forbids devices under a pad, that is a gate of GatPoly over Activ, or a MIM capacitor, and no rule limits metal or GatPoly alone there.
+
+Layout rules beyond sign-off
+----------------------------
+
+The sign-off command runs the kit's deck without its extra rules on a design of more than 10,000 cells.
+We ran the whole deck once on the final chip GDS of release 1.0 (``run_drc.py`` with its default tables, 4 parts, extra rules on one thread, 95 minutes), which the design of release 1.0.1 reproduces.
+Every marker lies inside a kit cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - markers
+     - where and why
+     - can a block change move it
+   * - Pad.fR (Metal2 to TopMetal2)
+     - 856
+     - where each bond pad meets its I/O cell, inside the kit's cells; sign-off notes these and does not count them
+     - no, they follow the pad ring
+   * - Pad.kR
+     - 576
+     - inside the kit's bond pad cell, in its own layout (extra rules)
+     - no
+   * - Pad.d1R
+     - 4
+     - inside the kit's ``bondpad_70x70``, four identical markers in the cell's own frame (extra rules)
+     - no
+   * - metal1_pin_Offgrid
+     - 5,120
+     - Metal1 pin shapes at 1 nm coordinates inside the kit's SRAM bit-line driver cell (``RM_IHPSG13_1P_BLDRV``), 512 in each SRAM
+     - only by the number of SRAMs, not by their places or the block's logic
+
+The short Metal3 and Metal4 stubs below minimum area that the first chip showed at the block's pins (M3.d, M4.d) are gone, since the block's own pin metal now joins them.
+A block change can still add markers of the extra rules inside the block's own layout, which sign-off reads only with the main rules, so the deck is run again on each release's chip GDS where time allows.

@@ -328,3 +328,23 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      - 551,740
      - ``release_1_0.rst``
+   * - release 1.0.1
+     - both
+     - ``make signoff`` from a clean checkout of da0d44a in 1 h 49 min, exit status 0: SIGNOFF PASS at both levels, every project check and the hand-off passed, no committed file changed
+     - +0.709 / +1.028 (sign-off)
+     - 0
+     - +0.043 / +0.440 (sign-off)
+     - 0
+     - 0
+     - 551,740
+     - ``release_1_0_1.rst``
+   * - Metal5 trial
+     - ``blr_chip``
+     - release 1.0 block refilled with 0.7 um between its Metal5 fill shapes, chip rebuilt: Metal5 57.25% of the die against 59.05%
+     -
+     -
+     -
+     -
+     - 0 density markers
+     -
+     - ``blr_chip_metal5_1.rst``

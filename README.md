@@ -8,7 +8,7 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (release 1.0): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
-**Release 1.0: both levels signed off.** `make signoff` from a clean checkout of commit a23516e rebuilt both levels from the RTL in 1 hour 29 minutes and gave SIGNOFF PASS for `blr_core` (29 checks) and `blr_chip` (30 checks), and `signoff run --release` then passed on the same databases (30 and 31 checks). Every project check passed in that run except the board timing sheet, which at that commit still held the previous chip's figures; the sheet was then written from the run's flat timing, its check and `make handoff` passed in the same clone, and the sheet and `runs/signoff.csv` were committed (record release_1_0). The later commits change only documents, records and pictures. The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. `signoff/pending` is empty. `make check-layers`, which stood in for the sign-off check of the chip's top layer, is retired: the locked limits now give the chip TopMetal2 as its top layer, where its bond pads are, and two goals of the sign-off command hold its signal wire on TopMetal1 and TopMetal2 at 0 um. The RTL is frozen.
+**Release 1.0.1: both levels signed off, and `make signoff` passes at its own commit.** `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit da0d44a rebuilt both levels from the RTL in 1 hour 49 minutes, gave SIGNOFF PASS for `blr_core` (29 checks) and `blr_chip` (30 checks), passed every project check and the hand-off, exited 0, and left the checkout unchanged (record release_1_0_1). The design is that of release 1.0; release 1.0.1 names the board timing sheet's data by a content digest that a rebuild reproduces, checks that the block holds no TopMetal2, and reads hold at every hand-off corner. Release 1.0 was stated from commit a23516e, whose run failed only the sheet's check (record release_1_0). The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. `signoff/pending` is empty.
 
 Open against this round's own goals, not against any limit:
 
