@@ -165,7 +165,7 @@ early-chip: $(CHIP_NETLIST)
 
 # CI
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-test function-core function-chip ci-place early-core early-chip ci-scan check-xreset
+CI_STEPS := model-test function-core function-chip function-eco ci-place early-core early-chip ci-scan check-xreset
 
 # Scan shift on the database that CI places, where the chains are already stitched
 .PHONY: ci-scan
@@ -183,34 +183,44 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# Rebuilds both levels from the RTL to GDS, the block's ECO stage included, then runs
-# the sign-off command on each level, the project's own checks and the hand-off. A FAIL
-# verdict of one level is noted and the run goes on, so that the chip and the scripts
-# still show their own misses; make signoff then fails at the end.
+# Rebuilds release 1.0 at both levels from the RTL to GDS, the block's ECO stage included,
+# applies the functional ECO of release 1.1 to that block and rebuilds the chip around it.
+# The sign-off command then runs on all four configurations, the project's own checks on
+# release 1.1, and the hand-off of release 1.1 is built. A FAIL verdict is noted and the run
+# goes on, so that later steps still show their own misses; make signoff then fails at the
+# end. Two branches run side by side once the release 1.0 block is built.
 SIGNOFF_FAILED := $(abspath $(BUILD_DIR))/signoff.failed
 
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff signoff-core signoff-chip signoff-scripts
-signoff: signoff-core signoff-chip signoff-scripts
-	$(MAKE) --no-print-directory handoff CORE_VARIANT=$(FLOW_VARIANT) HANDOFF_THREADS=$(NUM_CORES)
+.PHONY: signoff signoff-all signoff-start release-core signoff-core release-chip signoff-chip signoff-scripts
+signoff:
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j 2 signoff-all SIGNOFF_JOBS=6
+	$(MAKE) --no-print-directory handoff $(ECO_RELEASE_ARGS) HANDOFF_THREADS=$(NUM_CORES)
 	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: FAIL in $$(cat $(SIGNOFF_FAILED))"; exit 1; }
 
-signoff-core:
-	rm -f $(SIGNOFF_FAILED)
+signoff-all: signoff-chip signoff-eco-chip signoff-scripts-eco
+
+release-core:
 	$(MAKE) --no-print-directory flow-final
 	$(MAKE) --no-print-directory flow-route-eco
 	$(MAKE) --no-print-directory flow-abstract
+
+signoff-core: release-core
 	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo blr_core >> $(SIGNOFF_FAILED)
 
-signoff-chip: signoff-core
+release-chip: release-core
 	$(MAKE) --no-print-directory chip-gds
+
+signoff-chip: release-chip signoff-core
 	signoff run signoff/blr_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo blr_chip >> $(SIGNOFF_FAILED)
 
-signoff-scripts: signoff-chip
+# Release 1.0's own checks, which make signoff no longer runs
+signoff-scripts:
 	$(MAKE) --no-print-directory -k check-scan check-xreset check-insertion check-insertion-chip \
-	  check-utilization check-tm2 sso flat-timing check-board-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  check-utilization check-tm2 sso flat-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  INSERTION_SPEF=$(FLOW_RESULTS)/6_final.spef
 
 # PARTS OF THE FLOW BY LEVEL AND CHECK

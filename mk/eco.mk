@@ -56,7 +56,7 @@ signoff-eco-chip: release-chip release-eco signoff-eco-core
 # PROJECT CHECKS OF RELEASE 1.1
 signoff-scripts-eco: signoff-eco-chip
 	$(MAKE) --no-print-directory -k check-scan check-xreset check-insertion check-insertion-chip \
-	  check-utilization check-tm2 sso flat-timing check-board-timing $(ECO_RELEASE_ARGS) \
+	  check-utilization check-tm2 sso flat-timing check-board-timing check-chip-routing $(ECO_RELEASE_ARGS) \
 	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb INSERTION_ODB=$(ECO_RESULTS)/6_final.odb \
 	  INSERTION_SPEF=$(ECO_RESULTS)/6_final.spef UTILIZATION_ODB=$(ECO_RESULTS)/6_final.odb \
 	  XRESET_NETLIST=$(abspath $(BUILD_DIR))/blr_core/results/$(PLATFORM)/blr_core/eco_synth/1_2_yosys.v \
@@ -68,3 +68,19 @@ signoff-scripts-eco: signoff-eco-chip
 function-eco: eco-source
 	signoff run signoff/blr_core_eco.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/function_blr_core_eco
+
+# CHIP ROUTING OF RELEASE 1.1
+# The chip's routed database and DEF must equal those of release 1.0 byte for byte, since
+# only the inside of the block changed. The check first runs on a copy of the DEF with one
+# instance moved, where it must fail.
+RELEASE_CHIP_BUILD := $(abspath $(BUILD_DIR))/blr_chip
+
+.PHONY: check-chip-routing
+check-chip-routing:
+	mkdir -p $(abspath $(BUILD_DIR))/chip_eco
+	sed -E '0,/ FIXED \( [0-9]+ /s// FIXED ( 1 /' $(RELEASE_CHIP_BUILD)/blr_chip_route.def \
+	  > $(abspath $(BUILD_DIR))/chip_eco/moved.def
+	! cmp $(abspath $(BUILD_DIR))/chip_eco/moved.def $(ECO_CHIP_BUILD)/blr_chip_route.def
+	cmp $(RELEASE_CHIP_BUILD)/blr_chip_route.def $(ECO_CHIP_BUILD)/blr_chip_route.def
+	cmp $(RELEASE_CHIP_BUILD)/blr_chip_route.odb $(ECO_CHIP_BUILD)/blr_chip_route.odb
+	@echo "chip_routing: 2 passed, 0 failed"
