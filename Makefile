@@ -188,7 +188,8 @@ ci:
 # The sign-off command then runs on all four configurations, the project's own checks on
 # release 1.1, and the hand-off of release 1.1 is built. A FAIL verdict is noted and the run
 # goes on, so that later steps still show their own misses; make signoff then fails at the
-# end. Two branches run side by side once the release 1.0 block is built.
+# end. Two branches run side by side once the release 1.0 block is built, and each flow inside
+# them runs its steps one at a time.
 SIGNOFF_FAILED := $(abspath $(BUILD_DIR))/signoff.failed
 
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv.
@@ -204,15 +205,15 @@ signoff:
 signoff-all: signoff-chip signoff-eco-chip signoff-scripts-eco
 
 release-core:
-	$(MAKE) --no-print-directory flow-final
-	$(MAKE) --no-print-directory flow-route-eco
-	$(MAKE) --no-print-directory flow-abstract
+	$(MAKE) --no-print-directory -j 1 flow-final
+	$(MAKE) --no-print-directory -j 1 flow-route-eco
+	$(MAKE) --no-print-directory -j 1 flow-abstract
 
 signoff-core: release-core
 	signoff run signoff/blr_core.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo blr_core >> $(SIGNOFF_FAILED)
 
 release-chip: release-core
-	$(MAKE) --no-print-directory chip-gds
+	$(MAKE) --no-print-directory -j 1 chip-gds
 
 signoff-chip: release-chip signoff-core
 	signoff run signoff/blr_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo blr_chip >> $(SIGNOFF_FAILED)

@@ -4,6 +4,7 @@ Trevally-BLR design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it.
 R1 to R11 come from the first round, on ordinary operation, on limits, errors and mode changes, and on budgets.
 R12 to R15 come from a second round on the plan, in which nothing was run.
+E1 to E5 come from a reading of the release 1.1 change (forced luminance as a functional ECO) against the requirements, the specification and the release 1.0 RTL, before the change was made.
 Every finding below was fixed in the plan, and the last column names the test or run that covers it.
 The bench runs are ``+test=NAME`` runs of the top-level testbench.
 
@@ -91,3 +92,28 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - The shift constraints held ``scan_en`` at 1, so no mode timed the capture cycle. In capture (``test_mode`` 1, ``scan_en`` 0) the clock muxes put the zone and SPI domains on ``tcon_clk``, and every crossing becomes a path between two branches of one tree. A crossing whose capture branch is later than its launch branch by more than its data path fails hold, so good dies fail their capture patterns while both modes sign off clean.
      - ``scan_en`` is left free in the shift constraints of both levels, with ``test_mode`` at 1, so one mode times shift and capture. The flow repairs hold in that mode as well as in func, at both corners, in one database.
      - sign-off of the shift mode on both levels, setup and hold at slow and fast (release 1.0: ``blr_core`` hold +0.043 ns at fast, flat chip +0.043 ns); the chip of sign-off 4 failed it by 0.73 ns at slow and 0.51 ns at fast
+   * - E1
+     - high
+     - New flops hung on the nearest clock leaf: near the SPI pins that leaf is ``spi_clk``, which stops between transfers, so ``ENABLE`` never sets; near the output registers it is behind ``u_hinterp/u_output_gate``, which is closed in the line start cycle; and an ungated leaf that already has eight sinks breaks the fanout limit.
+     - Each new flop goes on an ungated ``tcon_clk`` leaf with fewer than eight sinks, found by tracing every leaf to the clock pin through buffers only, or on a new leaf buffer on an ungated branch.
+     - the ECO record's sink list (12 flops on 8 existing leaves, at most 8 sinks each, and 10 on two new leaf buffers of 5 sinks), and the sign-off clocks and electrical checks of ``blr_core_eco``
+   * - E2
+     - high
+     - Editing ``rtl/`` and ``signoff/blr_core.toml`` in place loses the release 1.0 start and its sign-off, since ``rtl`` would compare the old layout with the new RTL, and a start rebuilt from history fails in a shallow clone.
+     - ``rtl/``, ``tb/``, ``tests/``, the constraints, the flow and both release 1.0 configurations stay. The change is a set of patches in ``eco/`` applied to a copy, with configurations of its own whose frozen starts are built in the same run.
+     - ``make signoff`` giving SIGNOFF PASS for ``blr_core``, ``blr_chip``, ``blr_core_eco`` and ``blr_chip_eco`` in one run (record release_1_1)
+   * - E3
+     - medium
+     - A write in the cycle of a line start cannot be set up at the ports, because the request crosses a synchronizer and its core cycle moves by one with the phase of ``spi_sclk``.
+     - The rule at the ports is a window: a 56th bit 3 core cycles or more before the line start edge applies from that line, one after the edge from the next, and one between from either. The cycle rule stays in the design plan.
+     - bench ``force``: the 56th bit swept in one-cycle steps across the window at two ``spi_sclk`` phases, every line wholly forced or wholly field; assertion ``line_forced_state``
+   * - E4
+     - medium
+     - Two points of margin on every density bound cannot be had, because Activ stands at 36.24% against its 35% minimum and the change can only lower it.
+     - Two points below the Metal5 maximum only, every other bound met, and the figures of release 1.0 and 1.1 stated.
+     - the density figures of the release 1.1 chip in the pad ring document, after the Metal5 fill of the block was spaced wider (record blr_chip_metal5_1)
+   * - E5
+     - medium
+     - Repairs on the new loads resize start drivers, and the legalization then moves them, so frozen placement fails.
+     - Repairs add buffers only, with every start net held by dont_touch, and the stage stops if a start cell changed its master or site.
+     - the frozen placement check of ``blr_core_eco`` with an empty ``except`` list

@@ -41,24 +41,26 @@ eco-chip:
 	$(MAKE) --no-print-directory chip-gds $(ECO_RELEASE_ARGS)
 
 release-eco: release-core
-	$(MAKE) --no-print-directory eco-synth
-	$(MAKE) --no-print-directory flow-eco
-	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory -j 1 eco-synth
+	$(MAKE) --no-print-directory -j 1 flow-eco
+	$(MAKE) --no-print-directory -j 1 eco-views
 
 signoff-eco-core: release-eco
 	signoff run signoff/blr_core_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo blr_core_eco >> $(SIGNOFF_FAILED)
 
 # The chip's frozen start is the release 1.0 chip, so it is built first.
 signoff-eco-chip: release-chip release-eco signoff-eco-core
-	$(MAKE) --no-print-directory eco-chip
+	$(MAKE) --no-print-directory -j 1 eco-chip
 	signoff run signoff/blr_chip_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo blr_chip_eco >> $(SIGNOFF_FAILED)
 
 # PROJECT CHECKS OF RELEASE 1.1
+# Utilization is a target of the floorplan at RTL freeze, so it is read on the placed release 1.0
+# block, which the ECO does not place again.
 signoff-scripts-eco: signoff-eco-chip
-	$(MAKE) --no-print-directory -k check-scan check-xreset check-insertion check-insertion-chip \
+	$(MAKE) --no-print-directory -j 1 -k check-scan check-xreset check-insertion check-insertion-chip \
 	  check-utilization check-tm2 sso flat-timing check-board-timing check-chip-routing $(ECO_RELEASE_ARGS) \
 	  SCAN_ODB=$(ECO_RESULTS)/6_final.odb INSERTION_ODB=$(ECO_RESULTS)/6_final.odb \
-	  INSERTION_SPEF=$(ECO_RESULTS)/6_final.spef UTILIZATION_ODB=$(ECO_RESULTS)/6_final.odb \
+	  INSERTION_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  XRESET_NETLIST=$(abspath $(BUILD_DIR))/blr_core/results/$(PLATFORM)/blr_core/eco_synth/1_2_yosys.v \
 	  FLAT_CHIP_OUT=$(SIGNOFF_OUT)/blr_chip_eco FLAT_CORE_OUT=$(SIGNOFF_OUT)/blr_core_eco \
 	  || echo release_1_1_checks >> $(SIGNOFF_FAILED)

@@ -330,7 +330,7 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - ``release_1_0.rst``
    * - release 1.0.1
      - both
-     - ``make signoff`` from a clean checkout of da0d44a in 1 h 49 min, exit status 0: SIGNOFF PASS at both levels, every project check and the hand-off passed, no committed file changed
+     - ``make signoff`` from a clean checkout of da0d44a in 1 h 49 min, exit status 0: SIGNOFF PASS at both levels, every project check and the hand-off passed, no committed file changed; ``signoff run --release`` passed on both levels
      - +0.709 / +1.028 (sign-off)
      - 0
      - +0.043 / +0.440 (sign-off)

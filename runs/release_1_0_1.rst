@@ -50,6 +50,16 @@ Every figure equals release 1.0's.
    * - hand-off readback at fast, block and chip
      - hold +0.043 ns and +0.440 ns, setup +2.661 ns and +3.620 ns
 
+Release bars
+------------
+
+``signoff run --release`` then ran on the clone's databases, each level with an output folder of its own, and passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS blr_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS blr_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
 Extra DRC rules
 ---------------
 
@@ -61,4 +71,3 @@ Not run
 -------
 
 * A second clean-checkout run at the commit that holds this record, which changes only documents.
-* ``signoff run --release`` on the clone's databases ran afterwards, with its result in the run table.

@@ -48,7 +48,9 @@ def main(verdicts):
     work.mkdir(parents=True, exist_ok=True)
 
     # DESIGN
-    environment = dict(os.environ)
+    # The sessions take their design from these variables alone. A make command line exports its own
+    # settings, INSERTION_ODB among them, so any that come from outside are dropped.
+    environment = {name: value for name, value in os.environ.items() if not name.startswith("INSERTION_")}
     inputs = []
     if arguments.odb:
         level = "block"
