@@ -156,6 +156,14 @@ One ECO stage on the routed block (``make flow-route-eco``) takes on what is lef
 #. Only the nets whose pins changed or whose cells moved are routed again. The non-default rules of the clock nets are lifted during that route, because the router reads the routed clock wires back without their tapers and holds their pin vias to the doubled spacing, and the kept clock wires are put back afterwards.
 #. A digest of every net's wire before and after lists any net whose wire changed without being touched.
 
+Release 1.1 adds ``LUM_FORCE`` as a functional ECO on the routed block of release 1.0 (``make flow-eco``, ``flow/blr_core/eco_force.tcl``, record blr_core_eco_force_1).
+It reuses the steps of the ECO stage above, with these differences:
+
+* The logic is a gate-level patch written in the script, with the new flops named as synthesis names them, so that the equivalence check matches them.
+* Every start net is held by dont_touch, so that repairs can only add buffers on new nets, and the stage stops if a start cell changes its master or site.
+* Each new flop hangs on an ungated ``tcon_clk`` leaf with fewer than eight sinks, or on a new leaf buffer of an ungated branch, and goes into the link between two core flops that adds the least wire, among the chains that keep the lengths within one register of each other.
+* The stage runs on 4 threads whatever ``NUM_CORES`` says, and its finish places the Metal5 fill shapes 0.7 um apart (``fill_eco.json``).
+
 Routing
 -------
 

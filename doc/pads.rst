@@ -8,6 +8,7 @@ The chip has no logic of its own beyond the pads.
 One table, ``flow/pad_ring.txt``, gives every pad's edge and centre.
 The chip's floorplan places the pads from it, and the block's pin placement puts each signal pin opposite its pad's centre, so every wire between a pad and the block crosses the channel straight.
 The grouping by edge follows the Trevally-BLR design review (R11 and R14).
+Release 1.1 changes nothing here: its ECO stays inside the block, and the chip's routed database comes out byte for byte as in release 1.0. Only the density of the fill changes, as given under Die and rings.
 
 Pad cells
 ---------
@@ -325,6 +326,56 @@ The pad ring covers half of the die and holds almost no GatPoly, and the rows of
 The tiles there give Activ the larger bar.
 The band of the bond pads, where Activ must keep 11.2 um from a pad (Pad.d1R), takes bars of GatPoly alone: without Activ they form no device, which is what the kit forbids under a pad (Pad.jR).
 That gives 36.2% Activ and 18.6% GatPoly over the die.
+
+The global densities of the chip, from the kit's density deck in sign-off, are below.
+Release 1.1 changed the block and filled it again, with its Metal5 fill shapes 0.7 um apart instead of 0.5 um, because the chip's Metal5 stood 0.95 points under its maximum in release 1.0.
+The pad ring gives 28.5 of those 59.05 points and the block's own fill 17.5 (record blr_chip_metal5_1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - bounds
+     - release 1.0
+     - release 1.1
+   * - Activ
+     - 35% to 55%
+     - 36.24%
+     - 36.24%
+   * - GatPoly
+     - at least 15%
+     - 18.60%
+     - 18.58%
+   * - Metal1
+     - 35% to 60%
+     - 43.94%
+     - 43.94%
+   * - Metal2
+     - 35% to 60%
+     - 42.55%
+     - 42.49%
+   * - Metal3
+     - 35% to 60%
+     - 51.79%
+     - 51.72%
+   * - Metal4
+     - 35% to 60%
+     - 56.10%
+     - 55.99%
+   * - Metal5
+     - 35% to 60%
+     - 59.05%
+     - 57.23%
+   * - TopMetal1
+     - 25% to 70%
+     - 50.52%
+     - 50.52%
+   * - TopMetal2
+     - 25% to 70%
+     - 49.41%
+     - 49.41%
+
+Activ has 1.24 points above its minimum and no more to give, since the ECO can only take area from it.
 
 Fill does lie under the bond pads, on two layers.
 A bond pad is solid metal from Metal2 to TopMetal2, so the kit's metal fill keeps those layers clear of it but fills Metal1 below it, about half of the pad's area.

@@ -348,3 +348,13 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0 density markers
      -
      - ``blr_chip_metal5_1.rst``
+   * - ECO force 1
+     - ``blr_core``
+     - functional ECO of release 1.1 on the routed release 1.0 block: 22 flops and 76 gates by hand, 284 nets routed again; frozen, equiv, scan and the whole sign-off of ``blr_core_eco`` pass
+     - +0.691 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0
+     - 555,538
+     - ``blr_core_eco_force_1.rst``
