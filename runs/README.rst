@@ -358,3 +358,13 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      - 555,538
      - ``blr_core_eco_force_1.rst``
+   * - release 1.1
+     - both releases, both levels
+     - ``make signoff`` from a clean checkout of a6a9c64 in 2 h 16 min, exit status 0: SIGNOFF PASS for ``blr_core``, ``blr_chip``, ``blr_core_eco`` and ``blr_chip_eco``, every project check on release 1.1 and its hand-off passed, no committed file changed
+     - +0.691 / +1.012 (sign-off)
+     - 0
+     - +0.027 / +0.448 (sign-off)
+     - 0
+     - 0
+     - 555,538
+     - ``release_1_1.rst``

@@ -6,44 +6,61 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 ![blr_core routed](runs/blr_core_final.png)
 
-`blr_core` routed (release 1.0): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
+`blr_core` routed (release 1.1): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
-**Release 1.0.1: both levels signed off, and `make signoff` passes at its own commit.** `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit da0d44a rebuilt both levels from the RTL in 1 hour 49 minutes, gave SIGNOFF PASS for `blr_core` (29 checks) and `blr_chip` (30 checks), passed every project check and the hand-off, exited 0, and left the checkout unchanged (record release_1_0_1). The design is that of release 1.0; release 1.0.1 names the board timing sheet's data by a content digest that a rebuild reproduces, checks that the block holds no TopMetal2, and reads hold at every hand-off corner. Release 1.0 was stated from commit a23516e, whose run failed only the sheet's check (record release_1_0). The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. `signoff/pending` is empty.
+**Release 1.1: forced luminance, signed off at both levels.** Release 1.1 adds the register `LUM_FORCE` (0x0007), which makes every word of a line carry one 10-bit value for the TCON's bring-up and calibration, and raises the revision in `ID` to 2 (Trevally-BLR interface specification, section Forced luminance). It was made as a functional ECO on the routed release 1.0 block: the RTL and bench changes are patches in `eco/` that `make` applies to a copy, and `make flow-eco` adds 22 flops and their logic in free sites with no start cell moved, resized or removed, hangs them on ungated clock leaves, stitches them into the scan chains and routes only the touched nets (record blr_core_eco_force_1). The chip is rebuilt around the new block views, and its routed database comes out byte for byte as release 1.0's. `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit a6a9c64 rebuilt release 1.0 at both levels, applied the ECO and rebuilt the chip in 2 hours 16 minutes, exited 0 with the checkout unchanged, and gave SIGNOFF PASS for `blr_core`, `blr_chip`, `blr_core_eco` and `blr_chip_eco`, with every project check and the hand-off of release 1.1 passing (record release_1_1). `signoff run --release` passed on both ECO configurations (31 and 32 checks), on the databases of an earlier run of the release 1.1 steps that equal this run's byte for byte. The later commits change only documents, records, the layout picture and `.ci/run`, which now installs `patch` and `rsync`. The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. `signoff/pending` is empty.
 
-Open against this round's own goals, not against any limit:
+**Release 1.0.1** is the design of release 1.0; its `make signoff` from a clean checkout of commit da0d44a exited 0 at its own commit (record release_1_0_1).
 
-- Setup slack at slow is +0.709 ns on the luminance bus, 0.14 ns less than the +0.847 ns of the previous block. With the output registers now beside their pins, the delay cells that hold the bus behind `lum_clk` at the fast corner cost 2.3 to 3.2 times as much at the slow corner (record release_1_0).
-- The ECO stage routes only the nets that it touched, but the detailed router still moves some neighbours, and the antenna repair after its route adds diodes: 245 untouched nets got a new wire in the release run, each listed by the stage's wire digest (records blr_core_eco_4 and release_1_0).
-- The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V), so it no longer fails on that arrangement. It fails on a ring with one IOVDD pad, which `make sso` checks (record blr_chip_pads_2).
+Open, against the project's own goals and not against any limit:
+
+- Hold at fast fell from +0.043 ns to +0.027 ns in release 1.1, on a new scan link (`u_csr/lum_force_enable` into a lane accumulator's scan input), below the flow's 0.05 ns repair margin. Setup at slow fell from +0.709 ns to +0.691 ns on the luminance bus, through the new multiplexers before the output registers.
+- Setup at slow is 0.16 ns short of the +0.847 ns of an earlier block, because the delay cells that hold the luminance bus behind `lum_clk` at fast cost 2.3 to 3.2 times as much at slow (record release_1_0).
+- Both ECO stages route only the nets they touch, but the router still moves neighbours: 220 untouched nets got a new wire in the functional ECO (245 in the release 1.0 ECO stage), each listed by the stages' wire digest.
+- The frozen check of the sign-off command refuses a start equal to the final layout, which is what the chip of release 1.1 is at its routing stage. `blr_chip_eco` therefore takes the release 1.0 floorplan as its frozen start, and `make check-chip-routing` compares the routed databases of both releases.
+- The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V); `make sso` shows it failing on a ring with one IOVDD pad instead (record blr_chip_pads_2).
 
 ## Targets
 
-Figures come from the release run of commit a23516e (record release_1_0): the whole `signoff run` of each level with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run.
+Figures of release 1.1 come from the run of record release_1_1 at commit a6a9c64: the whole `signoff run` of each configuration with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run. Release 1.0 figures are given where the ECO moved them.
 
-| target | requirement | measured | run |
+| target | requirement | measured, release 1.1 | run |
 | --- | --- | --- | --- |
-| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | `blr_core` setup +0.709 ns, `blr_chip` +1.028 ns, worst over both modes | release 1.0, sign-off |
-| hold | fast corner, 50 ps uncertainty | `blr_core` +0.043 ns, `blr_chip` +0.440 ns | release 1.0, sign-off |
-| modes | functional and scan shift with full scan | both timed at all corners; shift leaves `scan_en` free, so it also times capture (setup +3.394 ns, hold +0.043 ns); 8 chains, 39 shift checks passed | release 1.0, sign-off and `make check-scan` |
+| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | `blr_core` setup +0.691 ns (release 1.0: +0.709), `blr_chip` +1.012 ns (+1.028), worst over both modes | release 1.1, sign-off |
+| hold | fast corner, 50 ps uncertainty | `blr_core` +0.027 ns (+0.043), `blr_chip` +0.448 ns (+0.440) | release 1.1, sign-off |
+| modes | functional and scan shift with full scan | both timed at all corners; shift leaves `scan_en` free, so it also times capture (setup +3.374 ns, hold +0.027 ns); 8 chains of 396 to 397 flops, 39 shift checks passed | release 1.1, sign-off and `make check-scan` |
 | field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
-| line latency | at most 9 cycles | 7 cycles on every checked line | bench `test=workload`, `test=lines` |
-| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.533 ns at slow and 1.149 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block 2.096 ns at slow | release 1.0, `make check-insertion-chip`, `make check-insertion` |
-| utilization | die sized for 53% at RTL freeze | 53.00% of the core with placed cells and SRAMs | release 1.0, `make check-utilization` |
-| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.086% (VDD) at 21.2 mW on the workload; chip 0.116% | release 1.0, sign-off |
-| package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS, clock pad eighth of the south edge | Trevally-BLR pad ring |
+| line latency | at most 9 cycles | 7 cycles on every checked line, forced lines included | bench `test=workload`, `test=lines`, `test=force` |
+| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.545 ns at slow and 1.155 ns at fast from the chip's `tcon_clk` pad (2.533 and 1.149), flat on both final netlists and parasitics; block 2.106 ns at slow | release 1.1, `make check-insertion-chip`, `make check-insertion` |
+| utilization | die sized for 53% at RTL freeze | 53.00% of the core with placed cells and SRAMs, on the placed release 1.0 block that the ECO keeps | release 1.1, `make check-utilization` |
+| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.086% (VDD) at 21.41 mW on the workload; chip 0.117% | release 1.1, sign-off |
+| package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS, clock pad eighth of the south edge; unchanged in release 1.1 | Trevally-BLR pad ring |
 | edges | TCON south and south end of east, zone north, SPI, reset and test west, supplies on all four | as required, with the east edge full of luminance pads and I/O supply pads; switching estimate 0.18 V worst pad against 0.33 V | Trevally-BLR pad ring, `make sso` |
-| size | about 31,000 cells, lanes 6 to 10 | 30,628 cells at synthesis with 8 lanes; 551,740 um2 of cells routed | synth 1, release 1.0 |
-| layers | signals on Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 at both levels | release 1.0, sign-off |
-| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density Activ 36.2%, GatPoly 18.6% | release 1.0, sign-off |
-| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data changes 0.94 ns after `lum_clk` at the earliest; figures in the board timing sheet | release 1.0, `make flat-timing` |
+| size | about 31,000 cells, lanes 6 to 10 | 30,710 cells at synthesis of release 1.1 with 8 lanes (30,628 in release 1.0); 555,538 um2 of cells routed | release 1.1 |
+| layers | signals on Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 at both levels | release 1.1, sign-off |
+| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density Activ 36.24%, GatPoly 18.58%, Metal5 57.23% (59.05% in release 1.0, maximum 60%) | release 1.1, sign-off |
+| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data changes 0.943 ns after `lum_clk` at the earliest; figures in the board timing sheet | release 1.1, `make flat-timing` |
+| ECO | new cells in free sites, start cells kept, only touched nets routed | 171 cells added, 0 moved, resized or removed; 284 nets touched and routed, 492 nets with a different wire in sign-off's count | release 1.1, sign-off `frozen` |
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
+
+## Rebuilding release 1.0 and release 1.1
+
+Both releases build from one checkout.
+
+| release | what it is | how to build it |
+| --- | --- | --- |
+| 1.0 (1.0.1) | `rtl/`, `tb/`, `tests/`, `constraints/`, the flow, `signoff/blr_core.toml` and `signoff/blr_chip.toml` | `make release-core release-chip`, then `signoff run signoff/blr_core.toml` and `signoff run signoff/blr_chip.toml`; the block variant is `base`, the chip is under `build/blr_chip` |
+| 1.1 | release 1.0 with `eco/*.patch` applied to a copy under `build/eco/source` and the ECO stage on the routed block | after release 1.0: `make eco-synth flow-eco eco-views eco-chip`, then `signoff run signoff/blr_core_eco.toml` and `signoff run signoff/blr_chip_eco.toml`; the block variant is `eco`, the chip is under `build/blr_chip_eco` |
+
+`make signoff` does all of it in two branches, runs the project's checks on release 1.1 and builds its hand-off.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.0) |
+| `eco/` | the release 1.1 change as patches on `rtl/`, `tb/` and `designs/` |
 | `tb/` | the self-checking top-level testbench and simulation models of the two kit cells that the RTL instantiates |
 | `model/` | the bit-exact reference model and the generator of the testbench cases |
 | `tests/cases/` | generated testbench cases |
@@ -56,7 +73,7 @@ Figures that rest on the SRAMs' Liberty views are estimates of the kit's models,
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model's checks, the sign-off command's function checks on both levels (lock, design, bench, and mutants on `blr_core`), the `blr_core` flow through global placement with the placement and floorplan checks, and the early constraint runs of both levels.
+The test command is `bash .ci/run`, which runs `make ci`: the model's checks, the sign-off command's function checks on both levels (lock, design, bench, and mutants on `blr_core`) and on the patched copy of release 1.1 (lock, design, bench, mutants of `blr_core_eco`), the `blr_core` flow through global placement with the placement and floorplan checks, and the early constraint runs of both levels.
 
 | target | does |
 | --- | --- |
@@ -66,12 +83,13 @@ The test command is `bash .ci/run`, which runs `make ci`: the model's checks, th
 | `make early-core`, `make early-chip` | `signoff run --early` on the placed block and on the chip netlist |
 | `make flow-final`, `make flow-route-eco`, `make flow-abstract` | the block to GDS, its one ECO stage on the routed block, and its LEF and Liberty views |
 | `make chip-gds` | the chip's pad ring, routing, seal ring and fill around the block |
-| `make check-scan`, `check-xreset`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing` | the project's own checks |
-| `make board-timing` | writes the tables of the board timing sheet from the last flat timing |
-| `make signoff` | every level from a clean checkout to GDS, the ECO stage included, then `signoff run` on both levels, the project's own checks and the hand-off (1.5 hours on 8 threads); `SIGNOFF_RECORD=--record` records the figures |
+| `make eco-source`, `make eco-synth`, `make flow-eco`, `make eco-views`, `make eco-chip` | release 1.1: the patched copy, its synthesis, the functional ECO on the routed block, its views, and the chip around them |
+| `make check-scan`, `check-xreset`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing`, `check-chip-routing` | the project's own checks |
+| `make board-timing VERIFY_DIR=build/verify_eco` | writes the tables of the board timing sheet from the last flat timing of release 1.1 |
+| `make signoff` | release 1.0 at both levels from a clean checkout to GDS, its ECO stage included, then the functional ECO of release 1.1 and the chip around it, `signoff run` on all four configurations, the project's own checks on release 1.1 and its hand-off; `SIGNOFF_RECORD=--record` records the figures |
 | `make handoff` | every view for chip integration, packaging and the board under `build/handoff`, with a manifest, each read back once |
 
-Tools needed: the `signoff` command (1.6d), OpenROAD-flow-scripts with the ihp-sg13g2 platform and OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+Tools needed: the `signoff` command (1.6d), GNU make, patch and rsync, OpenROAD-flow-scripts with the ihp-sg13g2 platform and OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Documents
