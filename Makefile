@@ -165,7 +165,7 @@ early-chip: $(CHIP_NETLIST)
 
 # CI
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-test function-core function-chip function-eco ci-place early-core early-chip ci-scan check-xreset
+CI_STEPS := model-test function-core function-chip ci-place early-core early-chip ci-scan check-xreset
 
 # Scan shift on the database that CI places, where the chains are already stitched
 .PHONY: ci-scan
@@ -183,26 +183,24 @@ ci:
 	test $$failed -eq 0
 
 # FULL SIGN-OFF
-# Rebuilds release 1.0 at both levels from the RTL to GDS, the block's ECO stage included,
-# applies the functional ECO of release 1.1 to that block and rebuilds the chip around it.
-# The sign-off command then runs on all four configurations, the project's own checks on
-# release 1.1, and the hand-off of release 1.1 is built. A FAIL verdict is noted and the run
-# goes on, so that later steps still show their own misses; make signoff then fails at the
-# end. Two branches run side by side once the release 1.0 block is built, and each flow inside
-# them runs its steps one at a time.
+# Rebuilds both levels from the RTL to GDS, the block's ECO stage included, then runs the
+# sign-off command on each level, the project's own checks and the hand-off. A FAIL verdict is
+# noted and the run goes on, so that later steps still show their own misses; make signoff then
+# fails at the end. Once the block is built, its sign-off run and the chip's build go side by
+# side, and each flow inside them runs its steps one at a time.
 SIGNOFF_FAILED := $(abspath $(BUILD_DIR))/signoff.failed
 
 # SIGNOFF_RECORD=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff signoff-all signoff-start release-core signoff-core release-chip signoff-chip signoff-scripts
+.PHONY: signoff signoff-all release-core signoff-core release-chip signoff-chip signoff-scripts
 signoff:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory -j 2 signoff-all SIGNOFF_JOBS=6
-	$(MAKE) --no-print-directory handoff $(ECO_RELEASE_ARGS) HANDOFF_THREADS=$(NUM_CORES)
+	$(MAKE) --no-print-directory handoff HANDOFF_THREADS=$(NUM_CORES)
 	@test ! -e $(SIGNOFF_FAILED) || { echo "signoff: FAIL in $$(cat $(SIGNOFF_FAILED))"; exit 1; }
 
-signoff-all: signoff-chip signoff-eco-chip signoff-scripts-eco
+signoff-all: signoff-scripts
 
 release-core:
 	$(MAKE) --no-print-directory -j 1 flow-final
@@ -218,11 +216,10 @@ release-chip: release-core
 signoff-chip: release-chip signoff-core
 	signoff run signoff/blr_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || echo blr_chip >> $(SIGNOFF_FAILED)
 
-# Release 1.0's own checks, which make signoff no longer runs
-signoff-scripts:
-	$(MAKE) --no-print-directory -k check-scan check-xreset check-insertion check-insertion-chip \
-	  check-utilization check-tm2 sso flat-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
-	  INSERTION_SPEF=$(FLOW_RESULTS)/6_final.spef
+signoff-scripts: signoff-chip
+	$(MAKE) --no-print-directory -j 1 -k check-scan check-xreset check-insertion check-insertion-chip \
+	  check-utilization check-tm2 sso flat-timing check-board-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  INSERTION_SPEF=$(FLOW_RESULTS)/6_final.spef || echo checks >> $(SIGNOFF_FAILED)
 
 # PARTS OF THE FLOW BY LEVEL AND CHECK
 -include mk/*.mk

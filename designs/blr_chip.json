@@ -72,7 +72,8 @@
       "+test=filters_b",
       "+test=taps_during_engine",
       "+test=resets +seed=1",
-      "+test=lines +seed=2"
+      "+test=lines +seed=2",
+      "+test=force"
     ],
     "defines": [
       "BLR_TB_CHIP"

@@ -71,7 +71,8 @@
       "+test=filters_b",
       "+test=taps_during_engine",
       "+test=resets +seed=1",
-      "+test=lines +seed=2"
+      "+test=lines +seed=2",
+      "+test=force"
     ]
   },
   "spec": "doc/plan.rst",

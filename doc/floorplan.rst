@@ -156,13 +156,8 @@ One ECO stage on the routed block (``make flow-route-eco``) takes on what is lef
 #. Only the nets whose pins changed or whose cells moved are routed again. The non-default rules of the clock nets are lifted during that route, because the router reads the routed clock wires back without their tapers and holds their pin vias to the doubled spacing, and the kept clock wires are put back afterwards.
 #. A digest of every net's wire before and after lists any net whose wire changed without being touched.
 
-Release 1.1 adds ``LUM_FORCE`` as a functional ECO on the routed block of release 1.0 (``make flow-eco``, ``flow/blr_core/eco_force.tcl``, record blr_core_eco_force_1).
-It reuses the steps of the ECO stage above, with these differences:
-
-* The logic is a gate-level patch written in the script, with the new flops named as synthesis names them, so that the equivalence check matches them.
-* Every start net is held by dont_touch, so that repairs can only add buffers on new nets, and the stage stops if a start cell changes its master or site.
-* Each new flop hangs on an ungated ``tcon_clk`` leaf with fewer than eight sinks, or on a new leaf buffer of an ungated branch, and goes into the link between two core flops that adds the least wire, among the chains that keep the lengths within one register of each other.
-* The stage runs on 4 threads whatever ``NUM_CORES`` says, and its finish places the Metal5 fill shapes 0.7 um apart (``fill_eco.json``).
+Release 1.1 added ``LUM_FORCE`` as a functional ECO on the routed block of release 1.0 (record blr_core_eco_force_1), with its own stage, patches and configurations, which stay at release 1.1's commit.
+From release 2.0 the change is part of ``rtl/`` and the block is built from it the way release 1.0 was, with the ECO stage above as its only ECO.
 
 Routing
 -------
@@ -171,6 +166,7 @@ Routing
 * Antennas are repaired after global routing with a ratio margin of 20% and diodes (``sg13g2_antennanp``), and again after detailed routing by the flow. A few nets still route longer than their guides and need that second round.
 * Fill cells after routing are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only. Decaps go in before detailed routing, as above.
 * Metal fill on Metal2 to Metal5 follows the project's rules (``flow/blr_core/fill.json``), with shapes down to 1.6 x 1.0 um besides the kit's 5 x 2 um, so that the chip's 800 um windows over the block reach 25% coverage on each layer. Metal5 fill also covers the SRAMs, which use Metal4 and below.
+* Metal5 fill keeps 0.7 um from other fill, where the lower layers keep 0.5 um, so that the chip stays two points under the 60% Metal5 maximum (record blr_chip_metal5_1). Release 1.1 took this spacing for its ECO only; from release 2.0 it is the block's own setting.
 
 Checks
 ------

@@ -405,9 +405,9 @@ The last row shows that a grid like that of ``blr_chip`` keeps under 1% with abo
 Views and how to rebuild them
 -----------------------------
 
-The block of release 1.0 is rebuilt to its final database with ``make flow-final`` and ``make flow-route-eco``, in the order that ``make signoff`` runs them.
+The block is rebuilt to its final database with ``make flow-final`` and ``make flow-route-eco``, in the order that ``make signoff`` runs them.
 ``FLOW_VARIANT`` selects the variant (``base`` by default).
-Release 1.1 is then ``make eco-synth`` and ``make flow-eco`` on that database (variant ``eco``), and ``make eco-views`` writes its views under ``build/blr_core/views_eco``.
+Releases 1.0.1 and 1.1 are rebuilt from clones of their own commits, as the README gives.
 
 ``make flow-abstract`` writes the LEF and the three Liberty views under ``build/blr_core/views`` from the final database and its parasitics (``flow/blr_core/write_views.tcl``).
 Each corner runs in a session with only that corner loaded, from the functional constraints without a driving cell on the clock ports, because the model would add the driver's delay to each arc.
@@ -416,7 +416,7 @@ The LEF is written with each occupied layer blocked over the whole outline, and 
 
 ``make handoff`` collects the views of both levels under ``build/handoff`` and reads them back (``mk/handoff.mk``).
 It stops if any input view is missing or empty, and ``CORE_VARIANT`` and ``HANDOFF_THREADS`` (3 by default) select the block variant and the thread count.
-``make signoff`` ends with it, for release 1.1.
+``make signoff`` ends with it.
 
 .. list-table::
    :header-rows: 1

@@ -41,6 +41,8 @@ module blr_core #(
   // RESETS
   logic zone_reset;
   logic engine_reset;
+  logic lum_force_enable;
+  logic [9:0] lum_force_value;
   logic zone_source_n;
   logic engine_source_n;
   logic core_rst_n;
@@ -220,6 +222,8 @@ module blr_core #(
     .access_rdata (access_rdata),
     .zone_reset   (zone_reset),
     .engine_reset (engine_reset),
+    .lum_force_enable (lum_force_enable),
+    .lum_force_value  (lum_force_value),
     .engine_busy  (engine_busy),
     .field_done   (field_done),
     .frame_start  (frame_start),
@@ -327,6 +331,9 @@ module blr_core #(
   blr_lum_out u_lum_out (
     .clk         (tcon_clk),
     .rst_n       (engine_rst_n),
+    .line_start  (line_start),
+    .force_enable (lum_force_enable),
+    .force_value (lum_force_value),
     .lum_clk     (lum_clk),
     .lum_valid   (lum_valid),
     .lum_data    (lum_data),

@@ -10,6 +10,8 @@ module blr_csr (
   output logic [31:0] access_rdata,
   output logic        zone_reset,
   output logic        engine_reset,
+  output logic        lum_force_enable,
+  output logic [9:0]  lum_force_value,
   input  logic        engine_busy,
   input  logic        field_done,
   input  logic        frame_start,
@@ -28,18 +30,20 @@ module blr_csr (
   input  logic [31:0] tap_rdata
 );
 
-  localparam logic [31:0] CHIP_ID = 32'h424C_5201;
+  localparam logic [31:0] CHIP_ID = 32'h424C_5202;
 
   // ADDRESS DECODE
   logic register_space;
   logic tap_space;
   logic control_write;
   logic status_write;
+  logic force_write;
 
   assign register_space = (access_addr[15:3] == 13'd0);
   assign tap_space = (access_addr[15:8] == 8'h01);
   assign control_write = access_req & access_write & register_space & (access_addr[2:0] == 3'd1);
   assign status_write = access_req & access_write & register_space & (access_addr[2:0] == 3'd2);
+  assign force_write = access_req & access_write & register_space & (access_addr[2:0] == 3'd7);
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,6 +53,17 @@ module blr_csr (
     end else if (control_write) begin
       zone_reset <= access_wdata[0];
       engine_reset <= access_wdata[1];
+    end
+  end
+
+  // FORCED LUMINANCE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lum_force_enable <= 1'b0;
+      lum_force_value <= 10'd0;
+    end else if (force_write) begin
+      lum_force_enable <= access_wdata[15];
+      lum_force_value <= access_wdata[9:0];
     end
   end
 
@@ -97,7 +112,7 @@ module blr_csr (
         3'd4: register_value = {15'd0, field_cycles_last};
         3'd5: register_value = {21'd0, level_count};
         3'd6: register_value = {21'd0, line_number};
-        default: register_value = 32'd0;
+        default: register_value = {16'd0, lum_force_enable, 5'd0, lum_force_value};
       endcase
     end
   end

@@ -16,23 +16,6 @@ blr_chip,setup_slack_ns,1.02761
 blr_chip,synth_cells,42
 blr_chip,timed_endpoints,63
 blr_chip,wire_length_um,2285.46
-blr_chip_eco,bench_field_cycles,31555
-blr_chip_eco,bench_line_latency_cycles,7
-blr_chip_eco,bench_power_from_ns,1.30611e+06
-blr_chip_eco,bench_power_to_ns,2.36734e+06
-blr_chip_eco,cell_area_um2,0
-blr_chip_eco,core_area_um2,2.12427e+06
-blr_chip_eco,die_area_um2,4.7524e+06
-blr_chip_eco,excepted_endpoints,8
-blr_chip_eco,exceptions,9
-blr_chip_eco,hold_slack_ns,0.447568
-blr_chip_eco,max_delays_ns,10
-blr_chip_eco,period_ns,10
-blr_chip_eco,power_mw,37.9228
-blr_chip_eco,setup_slack_ns,1.01176
-blr_chip_eco,synth_cells,42
-blr_chip_eco,timed_endpoints,63
-blr_chip_eco,wire_length_um,2285.46
 blr_core,bench_field_cycles,31555
 blr_core,bench_line_latency_cycles,7
 blr_core,bench_power_from_ns,1.30611e+06
@@ -50,20 +33,3 @@ blr_core,setup_slack_ns,0.708893
 blr_core,synth_cells,30628
 blr_core,timed_endpoints,23577
 blr_core,wire_length_um,1.8784e+06
-blr_core_eco,bench_field_cycles,31555
-blr_core_eco,bench_line_latency_cycles,7
-blr_core_eco,bench_power_from_ns,1.30611e+06
-blr_core_eco,bench_power_to_ns,2.36734e+06
-blr_core_eco,cell_area_um2,555538
-blr_core_eco,core_area_um2,1.9964e+06
-blr_core_eco,die_area_um2,2.05738e+06
-blr_core_eco,excepted_endpoints,7218
-blr_core_eco,exceptions,9
-blr_core_eco,hold_slack_ns,0.027293
-blr_core_eco,max_delays_ns,10
-blr_core_eco,period_ns,10
-blr_core_eco,power_mw,21.4072
-blr_core_eco,setup_slack_ns,0.69111
-blr_core_eco,synth_cells,30710
-blr_core_eco,timed_endpoints,23731
-blr_core_eco,wire_length_um,1.9322e+06

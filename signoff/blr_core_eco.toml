@@ -1,148 +1,0 @@
-include = "signoff/blr_core.limits.toml"
-name = "blr_core_eco"
-design = "build/eco/source/designs/blr_core.json"
-
-[vars]
-start = "build/blr_core/results/ihp-sg13g2/blr_core/base"
-synth = "build/blr_core/results/ihp-sg13g2/blr_core/eco_synth"
-results = "build/blr_core/results/ihp-sg13g2/blr_core/eco"
-
-# Release 1.1 is a functional ECO on the routed release 1.0 block, built in the same run.
-[files]
-synth = "$synth/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
-
-[frozen]
-start = "$start/6_final.odb"
-keep = ["placement", "pins", "pin_order", "outline"]
-reason = "the forced luminance change adds cells in free sites and routes only the nets that it touches"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/blr_core_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/blr_core_shift.sdc"]
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_2"
-load_ff = 100
-against = "pin"
-
-[[timing.port]]
-name = ["tcon_line_start", "tcon_frame_start"]
-modes = ["func"]
-input_ns = [-0.25, 5.85]
-
-[[timing.port]]
-name = ["zone_data*", "zone_valid"]
-modes = ["func"]
-input_ns = [-0.25, 11.35]
-
-[[timing.port]]
-name = ["spi_mosi", "spi_cs_n"]
-modes = ["func"]
-input_ns = [-0.25, 21.35]
-
-[[timing.port]]
-name = "spi_miso"
-modes = ["func"]
-output_ns = [0.0, 26.1]
-
-[[timing.port]]
-name = ["lum_data*", "lum_valid"]
-modes = ["func"]
-output_ns = [-1.35, 4.65]
-
-[[timing.port]]
-name = ["zone_data*", "zone_valid", "tcon_line_start", "tcon_frame_start", "spi_mosi", "spi_cs_n", "scan_en"]
-modes = ["shift"]
-input_ns = [-0.25, 11.35]
-
-[[timing.port]]
-name = ["lum_data*", "lum_valid"]
-modes = ["shift"]
-output_ns = [0.0, 15.4]
-
-# Neither ends a scan chain, and the tester ignores both in shift.
-[[timing.port]]
-name = ["lum_clk", "spi_miso"]
-modes = ["shift"]
-output_ns = [0.0, 0.0]
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n"]
-reason = "test_mode bypasses every reset synchronizer in shift, and the tester holds rst_n high throughout"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_zone_rx.write_gray", "u_zone_writer.read_gray"]
-reason = "Gray-coded FIFO pointers that change one bit a byte"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_spi_bridge.request_toggle", "u_spi_bridge.acknowledge_toggle"]
-reason = "request and acknowledge toggles of the SPI bridge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_spi_bridge.access_addr", "u_spi_bridge.access_wdata", "u_spi_bridge.access_write"]
-reason = "command, address and data held in the SPI domain from the request toggle to the next request, and taken by the core on the synchronized toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_spi_bridge.read_data"]
-reason = "read data held in the core domain from the acknowledge toggle to the next request, and loaded by the SPI side once the synchronized acknowledge matches"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_zone_rx.fifo_bytes"]
-reason = "FIFO bytes, read by the core only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_spi_slave.*", "u_spi_bridge.access_addr", "u_spi_bridge.access_wdata", "u_spi_bridge.access_write", "u_spi_bridge.request_toggle", "u_spi_bridge.u_acknowledge_sync.*"]
-reason = "spi_sclk runs only inside a transfer and never while rst_n is low or rising, so the SPI domain takes rst_n without a synchronizer and its release is timed as recovery against spi_clk"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["rst_n", "u_csr.zone_reset"]
-reason = "asynchronous assertion and release through the two-stage reset synchronizer of each domain"
-
-[[inserted]]
-hold = { scan_en = 0 }
-stage = "layout"
-reason = "scan flops replace every flop after synthesis and are stitched into eight chains after global placement, from zone_data to the lum_data output registers"
-
-[power]
-workload = "test=workload"
-from_ns = "power_from_ns"
-to_ns = "power_to_ns"
-
-[[coverage.exclude]]
-module = "blr_field_engine"
-text = ["default: begin"]
-reason = "the sequencer state register only ever holds one of the five encoded states, so no input leads to the three unused state codes"
-
-[[coverage.exclude]]
-module = "blr_hinterp"
-text = ["default: weights = '0;"]
-reason = "the pixel pair phase is loaded with 7 and wraps from 14 to 0, so phase 15 never occurs"
-
-[[coverage.exclude]]
-module = "blr_vinterp"
-text = ["default: taps = '0;"]
-reason = "the line phase is loaded with 18 and wraps from 35 to 0, and every job phase is a copy of it or of its successor, so phases 36 to 63 never occur"

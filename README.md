@@ -8,7 +8,12 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (release 1.1): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
-**Release 1.1: forced luminance, signed off at both levels.** Release 1.1 adds the register `LUM_FORCE` (0x0007), which makes every word of a line carry one 10-bit value for the TCON's bring-up and calibration, and raises the revision in `ID` to 2 (Trevally-BLR interface specification, section Forced luminance). It was made as a functional ECO on the routed release 1.0 block: the RTL and bench changes are patches in `eco/` that `make` applies to a copy, and `make flow-eco` adds 22 flops and their logic in free sites with no start cell moved, resized or removed, hangs them on ungated clock leaves, stitches them into the scan chains and routes only the touched nets (record blr_core_eco_force_1). The chip is rebuilt around the new block views, and its routed database comes out byte for byte as release 1.0's. `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit a6a9c64 rebuilt release 1.0 at both levels, applied the ECO and rebuilt the chip in 2 hours 16 minutes, exited 0 with the checkout unchanged, and gave SIGNOFF PASS for `blr_core`, `blr_chip`, `blr_core_eco` and `blr_chip_eco`, with every project check and the hand-off of release 1.1 passing (record release_1_1). `signoff run --release` passed on both ECO configurations (31 and 32 checks), on the databases of an earlier run of the release 1.1 steps that equal this run's byte for byte. The later commits change only documents, records, the layout picture and `.ci/run`, which now installs `patch` and `rsync`. The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off. `signoff/pending` is empty.
+**Main holds the base of release 2.0, a power release that is not signed off yet. Release 1.1 remains the signed-off release.**
+Release 2.0 keeps the function of release 1.1 and its bench, with a new netlist, clock tree and layout that spend less power.
+Its base is release 1.1's function built the release 1.0 way: the forced luminance change (``LUM_FORCE`` at 0x0007, ``ID`` revision 2) is now part of `rtl/`, `tb/` and `designs/`, the functional ECO stage stays at release 1.1's commit, and the block's Metal5 fill keeps the 0.7 um spacing that release 1.1 gave it.
+The figures below are those of release 1.1 until release 2.0 is signed off.
+
+**Release 1.1: forced luminance, signed off at both levels.** Release 1.1 added `LUM_FORCE` as a functional ECO on the routed release 1.0 block (record blr_core_eco_force_1). `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit a6a9c64 rebuilt release 1.0 at both levels, applied the ECO and rebuilt the chip in 2 hours 16 minutes, exited 0 with the checkout unchanged, and gave SIGNOFF PASS for `blr_core`, `blr_chip`, `blr_core_eco` and `blr_chip_eco`, with every project check and the hand-off of release 1.1 passing (record release_1_1). `signoff run --release` passed on both ECO configurations. The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off.
 
 **Release 1.0.1** is the design of release 1.0; its `make signoff` from a clean checkout of commit da0d44a exited 0 at its own commit (record release_1_0_1).
 
@@ -17,7 +22,6 @@ Open, against the project's own goals and not against any limit:
 - Hold at fast fell from +0.043 ns to +0.027 ns in release 1.1, on a new scan link (`u_csr/lum_force_enable` into a lane accumulator's scan input), below the flow's 0.05 ns repair margin. Setup at slow fell from +0.709 ns to +0.691 ns on the luminance bus, through the new multiplexers before the output registers.
 - Setup at slow is 0.16 ns short of the +0.847 ns of an earlier block, because the delay cells that hold the luminance bus behind `lum_clk` at fast cost 2.3 to 3.2 times as much at slow (record release_1_0).
 - Both ECO stages route only the nets they touch, but the router still moves neighbours: 220 untouched nets got a new wire in the functional ECO (245 in the release 1.0 ECO stage), each listed by the stages' wire digest.
-- The frozen check of the sign-off command refuses a start equal to the final layout, which is what the chip of release 1.1 is at its routing stage. `blr_chip_eco` therefore takes the release 1.0 floorplan as its frozen start, and `make check-chip-routing` compares the routed databases of both releases.
 - The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V); `make sso` shows it failing on a ring with one IOVDD pad instead (record blr_chip_pads_2).
 
 ## Targets
@@ -44,23 +48,22 @@ Figures of release 1.1 come from the run of record release_1_1 at commit a6a9c64
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
 
-## Rebuilding release 1.0 and release 1.1
+## Rebuilding earlier releases
 
-Both releases build from one checkout.
+Each earlier release is rebuilt from a clone of its own commit, with its own `make signoff`.
 
-| release | what it is | how to build it |
+| release | commit | how to build it |
 | --- | --- | --- |
-| 1.0 (1.0.1) | `rtl/`, `tb/`, `tests/`, `constraints/`, the flow, `signoff/blr_core.toml` and `signoff/blr_chip.toml` | `make release-core release-chip`, then `signoff run signoff/blr_core.toml` and `signoff run signoff/blr_chip.toml`; the block variant is `base`, the chip is under `build/blr_chip` |
-| 1.1 | release 1.0 with `eco/*.patch` applied to a copy under `build/eco/source` and the ECO stage on the routed block | after release 1.0: `make eco-synth flow-eco eco-views eco-chip`, then `signoff run signoff/blr_core_eco.toml` and `signoff run signoff/blr_chip_eco.toml`; the block variant is `eco`, the chip is under `build/blr_chip_eco` |
+| 1.0.1 | da0d44a | `git clone` the repository, `git checkout da0d44a`, `make signoff SIGNOFF_RECORD=--record`; both levels under `build/` |
+| 1.1 | a6a9c64 (records and documents up to f4c81fa) | `git clone` the repository, `git checkout f4c81fa`, `make signoff SIGNOFF_RECORD=--record`; this rebuilds release 1.0 and applies the ECO, with the block variant `eco` and the chip under `build/blr_chip_eco` |
 
-`make signoff` does all of it in two branches, runs the project's checks on release 1.1 and builds its hand-off.
+The sign-off command's `lock` check compares a checkout with the locked bench, cases and limits of the release being built. Release 2.0 locks the bench of release 1.1, which release 1.0.1's commit lacks and release 1.1's commit keeps as a patch, so a clone of either commit checked against release 2.0's locked files fails `lock` on `tb/blr_tb.sv` in every configuration, and `blr_chip` then fails its `levels` check too.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file (release 1.0) |
-| `eco/` | the release 1.1 change as patches on `rtl/`, `tb/` and `designs/` |
+| `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench and simulation models of the two kit cells that the RTL instantiates |
 | `model/` | the bit-exact reference model and the generator of the testbench cases |
 | `tests/cases/` | generated testbench cases |
@@ -73,7 +76,7 @@ Both releases build from one checkout.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model's checks, the sign-off command's function checks on both levels (lock, design, bench, and mutants on `blr_core`) and on the patched copy of release 1.1 (lock, design, bench, mutants of `blr_core_eco`), the `blr_core` flow through global placement with the placement and floorplan checks, and the early constraint runs of both levels.
+The test command is `bash .ci/run`, which runs `make ci`: the model's checks, the sign-off command's function checks on both levels (lock, design, bench, and mutants on `blr_core`), the `blr_core` flow through global placement with the placement and floorplan checks, and the early constraint runs of both levels.
 
 | target | does |
 | --- | --- |
@@ -83,13 +86,12 @@ The test command is `bash .ci/run`, which runs `make ci`: the model's checks, th
 | `make early-core`, `make early-chip` | `signoff run --early` on the placed block and on the chip netlist |
 | `make flow-final`, `make flow-route-eco`, `make flow-abstract` | the block to GDS, its one ECO stage on the routed block, and its LEF and Liberty views |
 | `make chip-gds` | the chip's pad ring, routing, seal ring and fill around the block |
-| `make eco-source`, `make eco-synth`, `make flow-eco`, `make eco-views`, `make eco-chip` | release 1.1: the patched copy, its synthesis, the functional ECO on the routed block, its views, and the chip around them |
-| `make check-scan`, `check-xreset`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing`, `check-chip-routing` | the project's own checks |
-| `make board-timing VERIFY_DIR=build/verify_eco` | writes the tables of the board timing sheet from the last flat timing of release 1.1 |
-| `make signoff` | release 1.0 at both levels from a clean checkout to GDS, its ECO stage included, then the functional ECO of release 1.1 and the chip around it, `signoff run` on all four configurations, the project's own checks on release 1.1 and its hand-off; `SIGNOFF_RECORD=--record` records the figures |
+| `make check-scan`, `check-xreset`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing` | the project's own checks |
+| `make board-timing` | writes the tables of the board timing sheet from the last flat timing |
+| `make signoff` | both levels from a clean checkout to GDS, the block's ECO stage included, `signoff run` on both levels, the project's own checks and the hand-off; `SIGNOFF_RECORD=--record` records the figures |
 | `make handoff` | every view for chip integration, packaging and the board under `build/handoff`, with a manifest, each read back once |
 
-Tools needed: the `signoff` command (1.6d), GNU make, patch and rsync, OpenROAD-flow-scripts with the ihp-sg13g2 platform and OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11, and the IHP SG13G2 PDK in `$PDK_ROOT`.
+Tools needed: the `signoff` command (1.6d), GNU make, OpenROAD-flow-scripts with the ihp-sg13g2 platform and OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3.11, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 Only a SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Documents
