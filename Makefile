@@ -116,6 +116,15 @@ stage-report:
 	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/stage_report.tcl RUN_LOG_NAME_STEM=stage_report_fast \
 	  REPORT_ODB=$(REPORT_ODB) CORNERS=fast
 
+# Clock power of a stage on the workload's activity from an earlier sign-off run, for example
+# "make clock-power REPORT_ODB=4_cts.odb".
+POWER_ACTIVITY ?= build/signoff/blr_core/activity/activity.tcl
+
+.PHONY: clock-power
+clock-power:
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/$(DESIGN)/clock_power.tcl RUN_LOG_NAME_STEM=clock_power \
+	  REPORT_ODB=$(REPORT_ODB) POWER_ACTIVITY=$(abspath $(POWER_ACTIVITY))
+
 # Picture of a stage, about 1,000 pixels high, for example
 # "make layout-image REPORT_ODB=6_final.odb IMAGE_FILE=runs/blr_core_final.png".
 IMAGE_FILE ?= $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)/$(basename $(REPORT_ODB)).png

@@ -50,3 +50,19 @@ check-utilization:
 
 flat-timing:
 	python3 scripts/flat_timing.py $(FLAT_ARGS) --work $(VERIFY_DIR)/flat
+
+# Power by group, unit and clock network from a sign-off output folder
+POWER_OUT   ?= $(SIGNOFF_OUT)/blr_core
+POWER_PARTS ?=
+
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	python3 scripts/power_breakdown.py --signoff $(POWER_OUT) $(foreach part,$(POWER_PARTS),--part $(part)) \
+	  --threads 2 --work $(VERIFY_DIR)/power --out $(VERIFY_DIR)/power/power_breakdown.rst \
+	  --json $(VERIFY_DIR)/power/power_breakdown.json
+
+power-breakdown-bad:
+	mkdir -p $(VERIFY_DIR)/power_bad
+	head -n -1 $(POWER_OUT)/power/instances.tsv > $(VERIFY_DIR)/power_bad/instances.tsv
+	! python3 scripts/power_breakdown.py --signoff $(POWER_OUT) --instances $(VERIFY_DIR)/power_bad/instances.tsv \
+	  --threads 2 --work $(VERIFY_DIR)/power_bad --out $(VERIFY_DIR)/power_bad/power_breakdown.rst
