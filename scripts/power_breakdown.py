@@ -217,7 +217,7 @@ def read_activity(path, layout, cells):
         try:
             transitions, duty = float(match.group(2)), float(match.group(3))
         except (AttributeError, ValueError):
-            if line.strip():
+            if line.strip() and not line.startswith("#"):
                 unparsed.append(f"{path}:{line_number}: {line[:80]}")
             continue
         name = re.sub(r"\\(.)", r"\1", match.group(1))
