@@ -5,6 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 R1 to R11 come from the first round, on ordinary operation, on limits, errors and mode changes, and on budgets.
 R12 to R15 come from a second round on the plan, in which nothing was run.
 E1 to E5 come from a reading of the release 1.1 change (forced luminance as a functional ECO) against the requirements, the specification and the release 1.0 RTL, before the change was made.
+P1 to P5 come from a reading of the release 2.0 work order (power recovery on a new base) against the requirements, the plan, the release 1.1 repository and the power breakdown of the release 1.0 block, before the work began.
 Every finding below was fixed in the plan, and the last column names the test or run that covers it.
 The bench runs are ``+test=NAME`` runs of the top-level testbench.
 
@@ -117,3 +118,28 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - Repairs on the new loads resize start drivers, and the legalization then moves them, so frozen placement fails.
      - Repairs add buffers only, with every start net held by dont_touch, and the stage stops if a start cell changed its master or site.
      - the frozen placement check of ``blr_core_eco`` with an empty ``except`` list
+   * - P1
+     - high
+     - A power goal missed after three attempts stands in ``signoff/pending``, so ``blr_core`` is SIGNOFF OPEN, ``blr_chip`` is OPEN through ``levels``, and no ``--release`` run can pass.
+     - The outcome of a miss is stated in advance. The block is OPEN on the power row alone, and the README then says that release 2.0 is not signed off for want of its power goal and that release 1.1 remains the signed-off release.
+     - the ``goals`` check of the release run with ``power_mw`` at most 15.0 mW in ``signoff/blr_core.toml``, and the README's statement of what is signed off
+   * - P2
+     - high
+     - The 0.7 um Metal5 fill spacing lived only in the ECO stage's fill rules, so a base built the release 1.0 way takes the chip back to 59.05% Metal5 against the 58% aim, while chip DRC still passes.
+     - The spacing is the block's own fill setting (``flow/blr_core/fill.json``), and the chip's Metal5 density is measured on the merged base before any power change.
+     - the chip's Metal5 density on the merged base (record power_1) and in the release run (record release_2_0)
+   * - P3
+     - high
+     - A drive-1 clock gate clone on eight registers spread over 150 um of wire carries about 45 fF and gives about 190 ps at the clock pins against 150 ps.
+     - A clone drives its registers directly only up to 30 fF of estimated load (about eight registers within 40 um). A larger cluster gets one ``sg13g2_buf_4`` behind its clone, and any clone whose slew at the slow corner still exceeds 180 ps after the tree gets one too.
+     - the sign-off ``clocks`` check at the typical corner and the ``electrical`` check at the slow corner, in the release run
+   * - P4
+     - medium
+     - The mutant draw catches 26 of 30 at release 1.1, exactly the bar, and the bench is locked, so a new gate enable drawn and held open changes only power, no run catches it, and ``mutants`` fails.
+     - A new gate's enable is its registers' only load condition, idle logic is held by not loading its registers, and each RTL measure passes the mutants check before it lands.
+     - ``signoff run --only mutants`` on each RTL measure and in the release run. Release 2.0 changes no RTL (record power_1), so the draw is that of the merged base.
+   * - P5
+     - medium
+     - A clone of release 1.0.1's or 1.1's commit beside release 2.0's locked files fails the lock check on ``tb/blr_tb.sv`` in every configuration, and the chip's ``levels`` check with it.
+     - The record of release 2.0 says so and says what a rebuild in a clone of its own gives, and the README gives each commit with its commands.
+     - the record release_2_0 and the README's rebuild commands

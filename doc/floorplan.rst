@@ -113,11 +113,13 @@ The zone and SPI trees hang behind their clock muxes, which select ``tcon_clk`` 
 The budget for the block's tree is 2.8 ns at the slow corner, from the pin to the deepest register or SRAM.
 
 * Before the tree is built, the port buffer of ``lum_clk`` is taken off the ``tcon_clk`` net, because the tree builder skips a root net that already drives a buffer (CTS-0105).
-* Clock gates are cloned, one clone at the centre of each cluster of at most 48 registers within 200 um (width plus height). Behind a single gate the builder starts a new tree, which put the 1,224 lane registers 2 ns behind the rest, and a cluster spread over two places sent its branch 400 um away and back. The lane gate becomes 127 gates and the block has 224 gates in all.
-* The tree is built with clusters of 8 (Liberty's fanout limit), 200 um between branch buffers, no latency balancing and no obstruction avoidance. The balancing strung ``delaybuf`` chains of up to 2.4 ns in front of the zone clock mux, and the avoidance lined the branch buffers up along a halo.
+* Clock gates are cloned, one clone at the centre of each cluster of at most 16 registers within 120 um (width plus height), split further wherever a clone can drive its registers directly. A kit gate has drive strength 1, so a clone drives its registers with no buffer only where their clock pins and an estimate of the wire stay within 30 fF (about eight registers within 40 um, or six within 75 um), which holds the slew near 125 ps at the typical corner. A larger cluster gets one ``sg13g2_buf_4`` behind its clone. The tree builder leaves all these nets alone (``set_cts_config -skip_nets``).
+* The tree above the gates is built with clusters of 8 (Liberty's fanout limit) within 100 um, 200 um between branch buffers, no latency balancing, no obstruction avoidance and no dummy loads. The balancing strung ``delaybuf`` chains of up to 2.4 ns in front of the zone clock mux, and the avoidance lined the branch buffers up along a halo.
+* The builder's buffer list holds ``sg13g2_buf_2``, ``_4`` and ``_8``. Branches take ``sg13g2_buf_8`` and leaves the smallest buffer whose capacitance limit covers the cluster. Left to its default, the builder took ``sg13g2_buf_16`` for every leaf and branch, which drew half the block's power (record power_1).
 * A ``sg13g2_buf_16`` at the ``tcon_clk`` pin drives the builder's root at the centre of the block, which takes 0.15 ns off every sink.
-* ``lum_clk`` is taken from that root buffer's net. It then leaves its port about 0.8 ns ahead of the output registers at the slow corner. Each luminance output gets delay cells between its register and its port buffer until it trails ``lum_clk`` by 1.55 ns at the fast corner, against the 1.40 ns that the minimum output delay and hold uncertainty require.
-* The SRAMs come out of the tree about 0.6 ns ahead of the mean register, which helps the read paths and SRAM input hold. An SRAM that is less than 0.55 ns ahead is moved to an earlier branch within 150 um of its clock pin, if one lands within 0.3 ns of 0.7 ns ahead. Three SRAMs of a stack on one branch gave 164 ps of clock slew at the typical corner, against the 150 ps that sign-off allows.
+* ``lum_clk`` is taken from that root buffer's net. It then leaves its port about 1.0 ns ahead of the output registers at the slow corner. Each luminance output gets delay cells between its register and its port buffer until it trails ``lum_clk`` by 1.55 ns at the fast corner, against the 1.40 ns that the minimum output delay and hold uncertainty require.
+* Each SRAM gets an ``sg13g2_buf_4`` of its own at its clock pin, because a leaf of small buffers gave up to 230 ps of slew there at the typical corner. The SRAMs come out of the tree ahead of the mean register, which helps the read paths and SRAM input hold. An SRAM whose buffer is less than 0.55 ns ahead is moved to an earlier branch within 150 um, if one lands within 0.3 ns of 0.8 ns ahead of the registers.
+* After the tree is built, a leaf buffer whose output slew at the slow corner exceeds 180 ps is sized up a step, and a gate clone over that slew gets a buffer, so that the clock pins keep a margin under the 150 ps that sign-off allows at the typical corner.
 
 We choose the root branch for ``lum_clk`` because every delay in the bus window grows about 2.3 times from the fast to the slow corner.
 A branch 0.85 ns ahead of the output registers needed 104 delay cells and left 0.27 ns of setup at the slow corner, and the root branch needs 73 and leaves 0.69 ns.

@@ -118,6 +118,11 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "scan flops replace every flop after synthesis and are stitched into eight chains after global placement, from zone_data to the lum_data output registers"
 
+# Release 2.0: 30% below release 1.1's 21.41 mW on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 15.0
+
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"

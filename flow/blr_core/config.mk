@@ -71,10 +71,20 @@ export SCAN_CHAINS           = 8
 # delay buffers in front of the zone clock mux and held the SRAMs late. Its
 # obstruction avoidance is off as well, because it lined the branch buffers up
 # along the field buffer's halo and added 0.5 ns to the slowest registers.
+# The builder's default takes the largest buffer for every leaf and branch,
+# which drew half the block's power. The list holds drive strengths 2 to 8, so
+# that branches take sg13g2_buf_8 and each leaf the smallest buffer whose
+# capacitance limit covers its cluster. Branches of sg13g2_buf_4 saved another
+# 0.3 mW but put the latest register at 2.86 ns, over the 2.8 ns budget. A leaf
+# cluster may span 100 um, so that it fills up to the fanout limit, and no
+# dummy loads are added, since the builder does not balance latency here.
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 200
+export CTS_BUFFERS       = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -no_obstruction_aware \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 100 \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {$(CTS_BUFFERS)} -root_buf sg13g2_buf_4 \
+  -sink_buffer_max_cap_derate 1.0 -dont_use_dummy_load
 export PRE_CTS_TCL       = $(BLOCK_DIR)/cts_pre.tcl
 export POST_CTS_TCL      = $(BLOCK_DIR)/cts_post.tcl
 

@@ -128,8 +128,11 @@ utl::info FLW 944 [format "lum_clk from %s at %.3f ns, output registers at %.3f 
   [$branch getName] [net_arrival $branch] $output_arrival]
 
 # SRAM CLOCKS
-# Every SRAM takes its clock about 0.7 ns ahead of the mean register at the
-# slow corner. The early edge gives the read data that time and covers most of
+# Each SRAM gets a buffer of its own at its clock pin, because a leaf of the
+# small buffers that the tree now uses gave up to 230 ps of slew there at the
+# typical corner, over the 150 ps limit. Every SRAM takes its clock about
+# 0.7 ns ahead of the mean register at the slow corner, its own buffer
+# included. The early edge gives the read data that time and covers most of
 # the SRAM input hold time, while the inputs keep several ns of setup slack.
 # An SRAM moves only to a branch within 150 um, because three SRAMs on one
 # branch of the stack gave 164 ps of clock slew at the typical corner, over
@@ -148,14 +151,26 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set register_arrival [expr {$total / $count}]
+set sram_index 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set sink [$inst findITerm A_CLK]
+  set clock_pin [$inst findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set dbu [$block getDbUnitsPerMicron]
+  set sta_pin [get_pins "[$inst getName]/A_CLK"]
+  set buffer [insert_buffer -net [get_nets -of_objects $sta_pin] -load_pins $sta_pin -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name sram_clock_buffer$sram_index -net_name sram_clock$sram_index]
+  incr sram_index
+  set buffer [$block findInst [get_full_name $buffer]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  set sink [$buffer findITerm A]
+  estimate_parasitics -placement
   set before [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
   if {$register_arrival - $before < 0.55} {
-    move_early $sink [tree_path [$sink getNet]] $register_arrival 0.7 150.0
+    move_early $sink [tree_path [$sink getNet]] $register_arrival 0.8 150.0
     estimate_parasitics -placement
   }
   set after [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
@@ -163,8 +178,55 @@ foreach inst [$block getInsts] {
     [$inst getName] $after $before $register_arrival]
 }
 
-# ELECTRICAL REPAIRS
+# CLOCK PIN SLEW
+# Sign-off holds the slew at every register clock pin to 150 ps at the typical
+# corner, about 225 ps at the slow corner, which is the one loaded here. A
+# leaf buffer whose output slew at the slow corner exceeds 180 ps is sized up
+# a step at a time, and a gate clone that drives its registers directly gets
+# one sg13g2_buf_4 behind it instead, so that routing keeps some margin.
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set slew_limit 0.18
+set resized 0
+set buffered 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set size [lsearch -exact [lrange $leaf_sizes 0 end-1] $master]
+  set gate [string match "sg13g2_slgcp_*" $master]
+  if {$size < 0 && !$gate} {
+    continue
+  }
+  set output [$inst findITerm [expr {$gate ? "GCLK" : "X"}]]
+  set net [$output getNet]
+  if {$net == "NULL" || [$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
+  while {[get_property $pin slew_max] > $slew_limit && !$gate && $size < [llength $leaf_sizes] - 1} {
+    incr size
+    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes $size]]
+    estimate_parasitics -placement
+    incr resized
+  }
+  if {$gate && [get_property $pin slew_max] > $slew_limit} {
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    lassign [$output getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_slew_buffer$buffered -net_name clock_slew$buffered
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    incr buffered
+  }
+}
+utl::info FLW 954 "$resized clock buffers sized up, $buffered gate clones given a buffer, for clock pin slew."
+
+# PORT REGISTER SKEW
 source $::env(BLOCK_DIR)/electrical.tcl
+balance_port_registers $block 0.3 0.12
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIRS
 split_zone_root $block
 split_sram_ties $block
 estimate_parasitics -placement

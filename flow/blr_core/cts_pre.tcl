@@ -21,32 +21,51 @@ $input connect [odb::dbNet_create $block lum_clk_branch]
 utl::info FLW 941 "Port buffer [$port_buffer getName] of lum_clk taken off tcon_clk."
 
 # CLOCK GATE CLONES
-# Behind a gate the tree builder starts a whole new tree at the gate, which
-# put the lane array's 1,224 registers 2 ns behind the rest. Gates are cloned,
-# one clone for each cluster of at most 48 registers within 200 um (width plus
-# height), at the cluster's centre, so that gating happens next to the leaves.
-set cluster_limit 48
-set span_limit [expr {200.0 * [$block getDbUnitsPerMicron]}]
+# A gated tree of large buffers drew most of the block's clock power, so the
+# registers behind a gate are split into clusters of at most 8 (the Liberty
+# fanout limit) within 120 um (width plus height), each with a clone of the
+# gate at its centre. A kit gate
+# has drive strength 1, so a clone drives its registers directly only where
+# their clock pins and an estimate of the wire stay within 30 fF, which holds
+# the slew near 125 ps at the typical corner against the 150 ps limit at a
+# register's clock pin. That allows about eight registers within 40 um, or
+# six within 75 um. A larger cluster gets one sg13g2_buf_4 behind its clone.
+# The tree builder leaves all these nets alone.
+set load_limit 0.030
+set cluster_size 8
+set cluster_span 120.0
+set wire_cap [expr {0.145e-3 * 1.2 / [$block getDbUnitsPerMicron]}]
 
-proc split_cluster {sinks limit span_limit} {
+proc cluster_extent {sinks wire_cap} {
   set xs {}
   set ys {}
+  set pins 0.0
   foreach sink $sinks {
     lappend xs [lindex $sink 1]
     lappend ys [lindex $sink 2]
+    set pins [expr {$pins + [lindex $sink 3]}]
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $limit && ($width + $height <= $span_limit || [llength $sinks] == 1)} {
-    return [list $sinks]
-  }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit $span_limit] \
-    [split_cluster [lrange $sorted $half end] $limit $span_limit]]
+  return [list [expr {$pins + ($width + $height) * $wire_cap}] $width $height]
 }
 
+# Splits at the median along the wider side until every cluster is small
+# enough for a clone alone or for a clone and one buffer.
+proc split_cluster {sinks limits wire_cap} {
+  lassign $limits load_limit size_limit span_limit
+  lassign [cluster_extent $sinks $wire_cap] load width height
+  if {[llength $sinks] == 1
+      || ([llength $sinks] <= $size_limit && ($load <= $load_limit || $width + $height <= $span_limit))} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limits $wire_cap] \
+    [split_cluster [lrange $sorted $half end] $limits $wire_cap]]
+}
+
+set ::direct_nets {}
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match "sg13g2_slgcp_*" [[$inst getMaster] getName]]} {
@@ -54,19 +73,21 @@ foreach inst [$block getInsts] {
   }
 }
 set clone_count 0
+set buffer_count 0
+set branch_master [[ord::get_db] findMaster sg13g2_buf_4]
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach iterm [$gated_net getITerms] {
     if {![$iterm isOutputSignal]} {
       set box [[$iterm getInst] getBBox]
-      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set pin_cap [get_property [lindex [get_lib_pins "*/[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"] 0] capacitance]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        $pin_cap]
     }
   }
-  set clusters [split_cluster $sinks $cluster_limit $span_limit]
-  if {[llength $clusters] == 1} {
-    continue
-  }
+  set limits [list $load_limit $cluster_size [expr {$cluster_span * [$block getDbUnitsPerMicron]}]]
+  set clusters [split_cluster $sinks $limits $wire_cap]
   set index 0
   foreach cluster $clusters {
     set x 0
@@ -86,6 +107,7 @@ foreach gate $gates {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
       [$clone findITerm GCLK] connect $net
+      $net setSigType CLOCK
       foreach sink $cluster {
         set iterm [lindex $sink 0]
         $iterm disconnect
@@ -95,9 +117,28 @@ foreach gate $gates {
     }
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
+    set clone_net [[$clone findITerm GCLK] getNet]
+    lappend ::direct_nets $clone_net
+    if {[lindex [cluster_extent $cluster $wire_cap] 0] > $load_limit} {
+      set buffer [odb::dbInst_create $block $branch_master "[$clone getName]_branch"]
+      set branch_net [odb::dbNet_create $block "[$clone_net getName]_branch"]
+      $branch_net setSigType CLOCK
+      [$buffer findITerm A] connect $clone_net
+      [$buffer findITerm X] connect $branch_net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $branch_net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend ::direct_nets $branch_net
+      incr buffer_count
+    }
     incr index
   }
   utl::info FLW 945 "[$gate getName]: [llength $sinks] registers in [llength $clusters] clusters."
 }
-utl::info FLW 946 "$clone_count clock gate clones."
+utl::info FLW 946 "$clone_count clock gate clones, $buffer_count buffers behind clones."
+set_cts_config -skip_nets [lmap net $::direct_nets {sta::find_net [$net getName]}]
 global_connect

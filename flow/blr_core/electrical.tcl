@@ -163,3 +163,69 @@ proc repair_shift_hold {margin} {
   unset_case_analysis [get_ports test_mode]
   source $::env(TIMING_SDC_FILE)
 }
+
+# PORT REGISTER SKEW
+# Sign-off holds the clock arrival of every register at a port within 0.5 ns
+# of their mean at the slow corner. The small leaf buffers put some luminance
+# registers up to 0.54 ns early once routed, so a port register more than the
+# bound (ns) ahead of the mean gets sg13g2_buf_2 cells in front of its clock
+# pin, one for each step (ns) beyond the bound and four at most. The counts
+# come from the arrivals before any insertion, so that the caller decides
+# which parasitics they rest on, and re-estimates afterwards.
+proc port_register {iterm forward} {
+  set inst [$iterm getInst]
+  while {[$inst findITerm CLK] == "NULL"} {
+    set next "NULL"
+    foreach pin [expr {$forward ? {X Y} : {A}}] {
+      if {[$inst findITerm $pin] != "NULL" && [[$inst findITerm $pin] getNet] != "NULL"} {
+        foreach other [[[$inst findITerm $pin] getNet] getITerms] {
+          if {$forward ? [$other isInputSignal] : [$other isOutputSignal]} {
+            set next [$other getInst]
+          }
+        }
+      }
+    }
+    if {$next == "NULL"} {
+      return "NULL"
+    }
+    set inst $next
+  }
+  return $inst
+}
+
+proc balance_port_registers {block bound step} {
+  set clock_pins {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set output [expr {[string match "lum_data*" $name] || $name == "lum_valid"}]
+    if {!$output && $name != "tcon_line_start" && $name != "tcon_frame_start"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {($output && [$iterm isOutputSignal]) || (!$output && [$iterm isInputSignal])} {
+        set register [port_register $iterm [expr {!$output}]]
+        if {$register != "NULL"} {
+          lappend clock_pins [get_pins "[$register getName]/CLK"]
+        }
+      }
+    }
+  }
+  set total 0.0
+  foreach pin $clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $clock_pins]}]
+  set buffers 0
+  foreach pin $clock_pins {
+    set early [expr {$mean - [get_property $pin arrival_max_rise]}]
+    set count [expr {min(4, int(ceil(($early - $bound) / $step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_2 -buffer_name port_clock_buffer$buffers \
+        -net_name port_clock$buffers
+      [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+      incr buffers
+    }
+  }
+  utl::info FLW 956 [format "%d port registers at a mean of %.3f ns at the slow corner, %d buffers for the early ones." \
+    [llength $clock_pins] $mean $buffers]
+}

@@ -33,8 +33,11 @@ buffer_sram_inputs $block 0.30
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 
 # HOLD IN BOTH MODES
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_shift_hold $::env(HOLD_SLACK_MARGIN)
+# Sign-off read SRAM input hold up to 0.035 ns below this extraction in the
+# first build of the small-buffer tree, so the margin is 0.08 ns.
+set eco_hold_margin 0.08
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_shift_hold $eco_hold_margin
 
 # LUMINANCE BUS
 # The bus keeps out of repair (flow SDC), so an output that trails lum_clk by
@@ -42,6 +45,11 @@ repair_shift_hold $::env(HOLD_SLACK_MARGIN)
 # cells in front of its port buffer, as in the tree step.
 trail_lum_bus $block 1.55
 global_connect
+
+# PORT REGISTER SKEW
+# On the extracted wires, after the bus delay, since a later clock at a
+# luminance register only makes its output trail lum_clk by more.
+balance_port_registers $block 0.3 0.12
 
 # NEW NETS
 # The SPEF knows nothing of the nets that the repair made, and a fanout
@@ -63,6 +71,52 @@ fill_gaps $block
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FANOUT WITH DIODES
+# The route's antenna repair puts a diode beside each gate input of a long
+# net, and every diode counts against the fanout limit of 8. With a clone of a
+# clock gate beside each cluster of registers, the enables of the gates are
+# such nets. Nets over the limit are split and routed again, twice at most.
+proc fanout_nets {block limit} {
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      lappend over $net
+    }
+  }
+  return $over
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set over [fanout_nets $block 8]
+  utl::info FLW 955 "Round $round: [llength $over] nets over a fanout of 8."
+  if {[llength $over] == 0} {
+    break
+  }
+  set fillers [remove_filler_cells $block]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set state [block_state $block]
+  estimate_parasitics -placement
+  repair_design -slew_margin 35 -cap_margin 25 -verbose
+  legalize $block $masters
+  restore_filler_cells $block $fillers
+  set again [touched_nets $block $state]
+  eco_route $block $again
+  fill_gaps $block
+  global_connect
+  set touched [concat $touched $again]
+}
 
 # UNTOUCHED NETS
 # Every net whose wire differs from before the repair should be one that the
