@@ -113,13 +113,14 @@ The zone and SPI trees hang behind their clock muxes, which select ``tcon_clk`` 
 The budget for the block's tree is 2.8 ns at the slow corner, from the pin to the deepest register or SRAM.
 
 * Before the tree is built, the port buffer of ``lum_clk`` is taken off the ``tcon_clk`` net, because the tree builder skips a root net that already drives a buffer (CTS-0105).
-* Clock gates are cloned, one clone at the centre of each cluster of at most 16 registers within 120 um (width plus height), split further wherever a clone can drive its registers directly. A kit gate has drive strength 1, so a clone drives its registers with no buffer only where their clock pins and an estimate of the wire stay within 30 fF (about eight registers within 40 um, or six within 75 um), which holds the slew near 125 ps at the typical corner. A larger cluster gets one ``sg13g2_buf_4`` behind its clone. The tree builder leaves all these nets alone (``set_cts_config -skip_nets``).
+* Clock gates are cloned, one clone at the centre of each cluster of at most 16 registers within 120 um (width plus height). A kit gate has drive strength 1, so a clone drives its registers with no buffer only where there are at most 8 (the Liberty fanout limit) and their clock pins and an estimate of the wire stay within 30 fF (about eight registers within 40 um, or six within 75 um), which holds the slew near 125 ps at the typical corner. Otherwise the clone drives one ``sg13g2_buf_4`` for each group of up to 8 registers, and those switch only while the gate is open. The tree builder leaves all these nets alone (``set_cts_config -skip_nets``).
 * The tree above the gates is built with clusters of 8 (Liberty's fanout limit) within 100 um, 200 um between branch buffers, no latency balancing, no obstruction avoidance and no dummy loads. The balancing strung ``delaybuf`` chains of up to 2.4 ns in front of the zone clock mux, and the avoidance lined the branch buffers up along a halo.
 * The builder's buffer list holds ``sg13g2_buf_2``, ``_4`` and ``_8``. Branches take ``sg13g2_buf_8`` and leaves the smallest buffer whose capacitance limit covers the cluster. Left to its default, the builder took ``sg13g2_buf_16`` for every leaf and branch, which drew half the block's power (record power_1).
 * A ``sg13g2_buf_16`` at the ``tcon_clk`` pin drives the builder's root at the centre of the block, which takes 0.15 ns off every sink.
 * ``lum_clk`` is taken from that root buffer's net. It then leaves its port about 1.0 ns ahead of the output registers at the slow corner. Each luminance output gets delay cells between its register and its port buffer until it trails ``lum_clk`` by 1.55 ns at the fast corner, against the 1.40 ns that the minimum output delay and hold uncertainty require.
 * Each SRAM gets an ``sg13g2_buf_4`` of its own at its clock pin, because a leaf of small buffers gave up to 230 ps of slew there at the typical corner. The SRAMs come out of the tree ahead of the mean register, which helps the read paths and SRAM input hold. An SRAM whose buffer is less than 0.55 ns ahead is moved to an earlier branch within 150 um, if one lands within 0.3 ns of 0.8 ns ahead of the registers.
 * After the tree is built, a leaf buffer whose output slew at the slow corner exceeds 180 ps is sized up a step, and a gate clone over that slew gets a buffer, so that the clock pins keep a margin under the 150 ps that sign-off allows at the typical corner.
+* A port register more than 0.3 ns ahead of the mean of the 23 port registers at the slow corner gets ``sg13g2_buf_2`` cells in front of its clock pin, against sign-off's 0.5 ns bound on port skew. The ECO stage does the same again on extracted wires, where the luminance registers in the south-west corner came out 0.54 ns early in the first build.
 
 We choose the root branch for ``lum_clk`` because every delay in the bus window grows about 2.3 times from the fast to the slow corner.
 A branch 0.85 ns ahead of the output registers needed 104 delay cells and left 0.27 ns of setup at the slow corner, and the root branch needs 73 and leaves 0.69 ns.
@@ -153,9 +154,10 @@ The routed tree is faster than the placement estimates, and more so on the short
 One ECO stage on the routed block (``make flow-route-eco``) takes on what is left:
 
 #. A session of its own extracts the block and writes a SPEF. Extraction rewrites every wire in memory in an order that the detailed router cannot read back (DRT-1010, non-orthogonal wires, then some 277,000 false shorts), which is why earlier ECOs had to route the whole block again.
-#. The ECO session reads that SPEF, repairs slew and capacitance with a margin of 20% and hold in both modes, and gives every luminance output that trails ``lum_clk`` by less than 1.50 ns at the fast corner one short delay cell.
+#. The ECO session reads that SPEF, repairs slew and capacitance with a margin of 20% and hold in both modes with a margin of 0.08 ns, gives every luminance output that trails ``lum_clk`` by less than 1.55 ns at the fast corner short delay cells, and gives early port registers clock buffers as above.
 #. Only new and resized cells are placed. The fill and decap cells come back wherever they still fit, and plain fill cells take the rest of the gaps.
 #. Only the nets whose pins changed or whose cells moved are routed again. The non-default rules of the clock nets are lifted during that route, because the router reads the routed clock wires back without their tapers and holds their pin vias to the doubled spacing, and the kept clock wires are put back afterwards.
+#. The antenna repair of that route puts a diode beside each gate input of a long net, and a diode is a load. Any net that this pushes over a fanout of 8 (in the first build, the enables of the gate clones) is split and routed again, twice at most.
 #. A digest of every net's wire before and after lists any net whose wire changed without being touched.
 
 Release 1.1 added ``LUM_FORCE`` as a functional ECO on the routed block of release 1.0 (record blr_core_eco_force_1), with its own stage, patches and configurations, which stay at release 1.1's commit.

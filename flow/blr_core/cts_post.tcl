@@ -89,43 +89,8 @@ proc move_early {sink path reference lead {reach 1e9}} {
   return $best
 }
 
-# OUTPUT REGISTER BRANCHES
-# The luminance bus must trail lum_clk at the fast corner and meet its setup
-# at the slow corner, so every delay between the root and the output
-# registers counts with its ratio of slow to fast delay. Small buffers and
-# their long wires give about 2.8 there, against 2.65 for the delay cells that
-# fill the rest of the window, which took 0.11 ns of the bus setup in the first
-# build of this tree. The buffers from the root to each output register are
-# therefore sg13g2_buf_16, as the whole tree was in release 1.1.
+# HELPERS
 source $::env(BLOCK_DIR)/electrical.tcl
-set strong [[ord::get_db] findMaster sg13g2_buf_16]
-set upsized 0
-foreach bterm [$block getBTerms] {
-  if {![string match "lum_data*" [$bterm getName]] && [$bterm getName] != "lum_valid"} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set register [port_register $iterm 0]
-    if {$register == "NULL"} {
-      continue
-    }
-    foreach net [tree_path [[$register findITerm CLK] getNet]] {
-      foreach driver [$net getITerms] {
-        set inst [$driver getInst]
-        if {[$driver isOutputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
-            && [$inst getMaster] != $strong} {
-          $inst swapMaster $strong
-          incr upsized
-        }
-      }
-    }
-  }
-}
-estimate_parasitics -placement
-utl::info FLW 957 "$upsized clock buffers on the way to the output registers set to sg13g2_buf_16."
 
 # FORWARDED CLOCK BRANCH
 # The TCON captures the luminance bus on lum_clk, and the bus must trail

@@ -22,17 +22,19 @@ utl::info FLW 941 "Port buffer [$port_buffer getName] of lum_clk taken off tcon_
 
 # CLOCK GATE CLONES
 # A gated tree of large buffers drew most of the block's clock power, so the
-# registers behind a gate are split into clusters of at most 8 (the Liberty
-# fanout limit) within 120 um (width plus height), each with a clone of the
-# gate at its centre. A kit gate
+# registers behind a gate are split into clusters of at most 16 within 120 um
+# (width plus height), each with a clone of the gate at its centre. A kit gate
 # has drive strength 1, so a clone drives its registers directly only where
-# their clock pins and an estimate of the wire stay within 30 fF, which holds
-# the slew near 125 ps at the typical corner against the 150 ps limit at a
-# register's clock pin. That allows about eight registers within 40 um, or
-# six within 75 um. A larger cluster gets one sg13g2_buf_4 behind its clone.
-# The tree builder leaves all these nets alone.
+# there are at most 8 (the Liberty fanout limit) and their clock pins and an
+# estimate of the wire stay within 30 fF, which holds the slew near 125 ps at
+# the typical corner against the 150 ps limit at a register's clock pin. That
+# allows about eight registers within 40 um, or six within 75 um. Otherwise
+# the clone drives one sg13g2_buf_4 for each group of up to 8 registers, which
+# switch only while the gate is open. Clusters of 8 with a clone each cost
+# 0.4 mW more in clock gates. The tree builder leaves all these nets alone.
 set load_limit 0.030
-set cluster_size 8
+set cluster_size 16
+set buffer_size 8
 set cluster_span 120.0
 set wire_cap [expr {0.145e-3 * 1.2 / [$block getDbUnitsPerMicron]}]
 
@@ -51,12 +53,12 @@ proc cluster_extent {sinks wire_cap} {
 }
 
 # Splits at the median along the wider side until every cluster is small
-# enough for a clone alone or for a clone and one buffer.
+# enough for a clone alone or for a clone with buffers behind it.
 proc split_cluster {sinks limits wire_cap} {
-  lassign $limits load_limit size_limit span_limit
+  lassign $limits load_limit size_limit span_limit direct_limit
   lassign [cluster_extent $sinks $wire_cap] load width height
-  if {[llength $sinks] == 1
-      || ([llength $sinks] <= $size_limit && ($load <= $load_limit || $width + $height <= $span_limit))} {
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $direct_limit && $load <= $load_limit)
+      || ([llength $sinks] <= $size_limit && $width + $height <= $span_limit)} {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
@@ -86,7 +88,7 @@ foreach gate $gates {
         $pin_cap]
     }
   }
-  set limits [list $load_limit $cluster_size [expr {$cluster_span * [$block getDbUnitsPerMicron]}]]
+  set limits [list $load_limit $cluster_size [expr {$cluster_span * [$block getDbUnitsPerMicron]}] $buffer_size]
   set clusters [split_cluster $sinks $limits $wire_cap]
   set index 0
   foreach cluster $clusters {
@@ -119,21 +121,31 @@ foreach gate $gates {
     $clone setPlacementStatus PLACED
     set clone_net [[$clone findITerm GCLK] getNet]
     lappend ::direct_nets $clone_net
-    if {[lindex [cluster_extent $cluster $wire_cap] 0] > $load_limit} {
-      set buffer [odb::dbInst_create $block $branch_master "[$clone getName]_branch"]
-      set branch_net [odb::dbNet_create $block "[$clone_net getName]_branch"]
-      $branch_net setSigType CLOCK
-      [$buffer findITerm A] connect $clone_net
-      [$buffer findITerm X] connect $branch_net
-      foreach sink $cluster {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $branch_net
+    if {[llength $cluster] > $buffer_size || [lindex [cluster_extent $cluster $wire_cap] 0] > $load_limit} {
+      set group_index 0
+      foreach group [split_cluster $cluster [list 0.0 $buffer_size 1e12 0] $wire_cap] {
+        set group_x 0
+        set group_y 0
+        foreach sink $group {
+          set group_x [expr {$group_x + [lindex $sink 1]}]
+          set group_y [expr {$group_y + [lindex $sink 2]}]
+        }
+        set buffer [odb::dbInst_create $block $branch_master "[$clone getName]_branch$group_index"]
+        set branch_net [odb::dbNet_create $block "[$clone_net getName]_branch$group_index"]
+        $branch_net setSigType CLOCK
+        [$buffer findITerm A] connect $clone_net
+        [$buffer findITerm X] connect $branch_net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $branch_net
+        }
+        $buffer setLocation [expr {$group_x / [llength $group]}] [expr {$group_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend ::direct_nets $branch_net
+        incr buffer_count
+        incr group_index
       }
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      lappend ::direct_nets $branch_net
-      incr buffer_count
     }
     incr index
   }
