@@ -368,3 +368,33 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      - 555,538
      - ``release_1_1.rst``
+   * - merged base, first build
+     - ``blr_core``
+     - release 1.1's RTL built the release 1.0 way (commit 9694531): global routing stopped with 149 resources over capacity (GRT-0116)
+     -
+     -
+     -
+     - 149
+     -
+     -
+     - ``blr_core_grt_3.rst``
+   * - merged base
+     - both
+     - commit 3eade0e in a clean clone, global routing adjustments 0.55, 0.40, 0.05, 0.05: routed with no violation in 39 min; sign-off FAIL on one slew net (1.199 ns at slow), 21.69 mW; chip Metal5 57.85%
+     - +0.729 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0
+     - 555,925
+     - ``power_1.rst``
+   * - power build 1
+     - ``blr_core``
+     - small-buffer tree and gate clones at the registers: 14.39 mW; sign-off FAIL on clock-net fanout (122 pins) and port skew (0.539 ns)
+     - +0.579 (sign-off)
+     - 0
+     - +0.015 (sign-off)
+     - 0
+     - 0
+     - 513,294
+     - ``power_2.rst``

@@ -29,9 +29,12 @@ utl::info FLW 941 "Port buffer [$port_buffer getName] of lum_clk taken off tcon_
 # estimate of the wire stay within 30 fF, which holds the slew near 125 ps at
 # the typical corner against the 150 ps limit at a register's clock pin. That
 # allows about eight registers within 40 um, or six within 75 um. Otherwise
-# the clone drives one sg13g2_buf_4 for each group of up to 8 registers, which
-# switch only while the gate is open. Clusters of 8 with a clone each cost
-# 0.4 mW more in clock gates. The tree builder leaves all these nets alone.
+# the clone drives one sg13g2_buf_2 for each group of up to 8 registers, which
+# switch only while the gate is open. A group's 8 clock pins and 120 um of wire
+# are about 45 fF, which a sg13g2_buf_2 drives in about 105 ps at the typical
+# corner. Clusters of 8 with a clone each cost 0.4 mW more in clock gates, and
+# sg13g2_buf_4 behind the clones 0.3 mW more. The tree builder leaves all
+# these nets alone.
 set load_limit 0.030
 set cluster_size 16
 set buffer_size 8
@@ -76,7 +79,7 @@ foreach inst [$block getInsts] {
 }
 set clone_count 0
 set buffer_count 0
-set branch_master [[ord::get_db] findMaster sg13g2_buf_4]
+set branch_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}

@@ -1,0 +1,66 @@
+blr_core power run 2: the tree measures on the routed block
+============================================================
+
+The measures T1 to T3 of record power_1 went into the flow (commit 60bc85c) and the block was built through the whole sign-off flow on the merged base's placement.
+Each build below ran ``make signoff SIGNOFF_RECORD=--record`` from the clock tree step on, with the sign-off command's whole run of ``blr_core``.
+
+First build
+-----------
+
+The first build used clusters of up to 16 registers behind a clone with one ``sg13g2_buf_4``, and the ECO stage as in release 1.1.
+It drew 14.39 mW, and sign-off failed on two checks:
+
+.. code-block:: text
+
+   power_mw 14.392   clock 4.015   sequential 5.577   combinational 2.385   macro 2.416
+   FAIL  electrical   fanout: 122 pins over; worst ..._clone12_branch/X 16 (at most 8)
+   FAIL  clocks       port_skew core_clk 0.539 ns (at most 0.5), u_lum_out/lum_data[0] at 1.427, mean 1.966
+   setup +0.579 ns at slow (lum_data[13] to its pin), hold +0.015 ns at fast (zb_rd_addr[30] to psum_bank3)
+
+* Liberty's fanout limit of 8 binds the clock nets too, and the buffer behind a clone drove up to 16 registers (122 pins). Clusters now hold at most 8 registers, whether or not the clone drives them directly.
+* Four signal nets went over a fanout of 8 because the antenna repair of the ECO stage put a diode beside each gate input of a long net, and a diode is a load. These are the enables of the gate clones, each buffered to eight clones and spread over the lane array. The ECO stage now splits any net over 8 loads after its route and routes again, twice at most.
+* The small leaves put the luminance registers in the south-west corner 0.54 ns ahead of the mean of the 23 port registers once routed, where placement estimates had shown 0.19 ns. Port registers more than 0.3 ns ahead of the mean now get ``sg13g2_buf_2`` cells in front of their clock pins, after the tree and again on extracted wires in the ECO stage.
+* The worst hold was an SRAM input, 0.035 ns under the ECO stage's own figure. The ECO stage now repairs hold with a margin of 0.08 ns instead of 0.05 ns.
+* The luminance bus setup fell from +0.691 to +0.579 ns. The bus must trail ``lum_clk`` by 1.55 ns at the fast corner, so every delay between the root and the output registers counts with the ratio of its slow to its fast value. From the sign-off paths, the tree from the root buffer to ``lum_data[13]`` took 1.74 ns at slow and 0.62 ns at fast (2.8), the delay cells 0.635 and 0.235 ns (2.65), while release 1.1's tree of ``sg13g2_buf_16`` had a lower ratio than its delay cells.
+
+The power of the first build by part of the window, from ``make power-windows`` on its sign-off netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - merged base, total / clock (mW)
+     - first build, total / clock (mW)
+   * - blank part
+     - 29.79 / 13.80
+     - 20.43 / 4.55
+   * - active part
+     - 15.40 / 9.25
+     - 9.69 / 3.64
+   * - whole window (sign-off)
+     - 21.69 / 11.22
+     - 14.39 / 4.02
+   * - frame average
+     - 15.80 / 9.40
+     - 9.99 / 3.66
+
+The clock network fell by 7.2 mW in the window, as the tree database had promised (11.1 to about 3.9 mW), and by 5.7 mW in the frame average.
+Sequential, combinational and macro power moved by less than 0.1 mW each.
+
+Second build, stopped at the tree
+---------------------------------
+
+The second build took clusters of at most 8 registers with a clone each, and made the 50 buffers from the root to the output registers ``sg13g2_buf_16`` (commit 764060a), which on the tree database moved ``lum_data[13]`` from 1.82 to 1.58 ns at slow.
+On its tree database ``make clock-power`` estimated 15.5 mW (clock 5.2 mW) against 14.1 mW (clock 3.9 mW) for the first build's tree database with the same activity:
+
+.. code-block:: text
+
+   clock_power: sg13g2_buf_16           1.196 mW    54 cells
+   clock_power: sg13g2_slgcp_1          1.115 mW   510 cells
+   clock_power: sg13g2_buf_4            1.040 mW   388 cells
+
+The build was stopped there, since it could not meet the power goal.
+The output branches of ``sg13g2_buf_16`` were taken out again, and the clusters went back to 16 registers within 120 um with one clone, which drives one ``sg13g2_buf_4`` for each group of up to 8 registers where it cannot drive them directly (commit 7eccaea): 367 clones and 308 buffers behind them.
+On that tree database ``make clock-power`` estimated 14.7 mW, 0.6 mW above the first build's, mostly in the 308 ``sg13g2_buf_4`` behind the clones. With ``sg13g2_buf_2`` there instead (commit after 7eccaea) it estimated 14.6 mW (clock 4.4 mW), and that build was run to the end (below).
+The luminance bus setup of the first build is left open.
+
