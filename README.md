@@ -8,20 +8,37 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (release 1.1): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
-**Main holds the base of release 2.0, a power release that is not signed off yet. Release 1.1 remains the signed-off release.**
-Release 2.0 keeps the function of release 1.1 and its bench, with a new netlist, clock tree and layout that spend less power.
-Its base is release 1.1's function built the release 1.0 way: the forced luminance change (``LUM_FORCE`` at 0x0007, ``ID`` revision 2) is now part of `rtl/`, `tb/` and `designs/`, the functional ECO stage stays at release 1.1's commit, and the block's Metal5 fill keeps the 0.7 um spacing that release 1.1 gave it.
-The figures below are those of release 1.1 until release 2.0 is signed off.
+**Release 2.0, a power release, is in progress and not signed off. Release 1.1 remains the signed-off release.**
+Release 2.0 keeps the function of release 1.1 and its bench, with a new clock tree and layout that spend less power.
+Its base is release 1.1's function built the release 1.0 way: the forced luminance change (`LUM_FORCE` at 0x0007, `ID` revision 2) is part of `rtl/`, `tb/` and `designs/`, the functional ECO stage stays at release 1.1's commit, and the block's Metal5 fill keeps the 0.7 um spacing that release 1.1 gave it.
+The merged base needed more global routing room around the field buffer (record blr_core_grt_3).
+Its power breakdown (record power_1) put 11.2 of its 21.7 mW in the clock network, 8.3 mW of it in an always-running tree of `sg13g2_buf_16`, so the power measures are in the clock tree alone and change no RTL: small buffers, gate clones at their registers, and buffers behind the clones that switch only while the gate is open (records power_1 and power_2).
+
+| block power on the workload, typical corner | merged base (record power_1) | first power build (record power_2) |
+| --- | --- | --- |
+| whole window, sign-off | 21.69 mW | 14.39 mW |
+| clock network | 11.22 mW | 4.02 mW |
+| sequential | 5.68 mW | 5.58 mW |
+| combinational | 2.37 mW | 2.39 mW |
+| SRAMs | 2.42 mW | 2.42 mW |
+| blank part of the window (engine running) | 29.79 mW | 20.43 mW |
+| active part of the window (lines 0 to 39) | 15.40 mW | 9.69 mW |
+| frame average (31 blank, 1,080 active lines) | 15.80 mW | 9.99 mW |
+
+The first power build met the 15.0 mW goal but failed sign-off on clock-net fanout and port skew, and gave away setup on the luminance bus (+0.579 against +0.691 ns) and hold (+0.015 against +0.027 ns).
+The flow now has fixes for the fanout, the port skew and the hold margin, and a build with them is the next step (record power_2).
+Release 2.0 has no clean-checkout `make signoff` yet, so the figures in the targets table below are those of release 1.1.
 
 **Release 1.1: forced luminance, signed off at both levels.** Release 1.1 added `LUM_FORCE` as a functional ECO on the routed release 1.0 block (record blr_core_eco_force_1). `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit a6a9c64 rebuilt release 1.0 at both levels, applied the ECO and rebuilt the chip in 2 hours 16 minutes, exited 0 with the checkout unchanged, and gave SIGNOFF PASS for `blr_core`, `blr_chip`, `blr_core_eco` and `blr_chip_eco`, with every project check and the hand-off of release 1.1 passing (record release_1_1). `signoff run --release` passed on both ECO configurations. The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off.
 
 **Release 1.0.1** is the design of release 1.0; its `make signoff` from a clean checkout of commit da0d44a exited 0 at its own commit (record release_1_0_1).
 
-Open, against the project's own goals and not against any limit:
+Open:
 
-- Hold at fast fell from +0.043 ns to +0.027 ns in release 1.1, on a new scan link (`u_csr/lum_force_enable` into a lane accumulator's scan input), below the flow's 0.05 ns repair margin. Setup at slow fell from +0.709 ns to +0.691 ns on the luminance bus, through the new multiplexers before the output registers.
-- Setup at slow is 0.16 ns short of the +0.847 ns of an earlier block, because the delay cells that hold the luminance bus behind `lum_clk` at fast cost 2.3 to 3.2 times as much at slow (record release_1_0).
-- Both ECO stages route only the nets they touch, but the router still moves neighbours: 220 untouched nets got a new wire in the functional ECO (245 in the release 1.0 ECO stage), each listed by the stages' wire digest.
+- Release 2.0: a clean-checkout `make signoff` with SIGNOFF PASS at both levels and the power goal (`power_mw` at most 15.0 mW in `signoff/blr_core.toml`), `signoff run --release`, the kit's extra DRC rules on the final chip GDS, the board timing sheet, integration notes and pad ring figures of release 2.0.
+- Release 2.0 gives away setup on the luminance bus: the small-buffer tree from the root to the output registers has a higher ratio of slow to fast delay (about 2.8) than the delay cells that hold the bus behind `lum_clk` (2.65), so the bus setup at slow fell to +0.579 ns. Making that path `sg13g2_buf_16` again cost about 0.7 mW on the tree database (record power_2).
+- The merged base's own sign-off run failed the electrical check on one net (1.199 ns of slew against 1.0 ns at slow, record power_1); the power builds replace its tree and routing.
+- Both ECO stages route only the nets they touch, but the router still moves neighbours, each listed by the stages' wire digest.
 - The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V); `make sso` shows it failing on a ring with one IOVDD pad instead (record blr_chip_pads_2).
 
 ## Targets
