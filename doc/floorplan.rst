@@ -113,7 +113,7 @@ The zone and SPI trees hang behind their clock muxes, which select ``tcon_clk`` 
 The budget for the block's tree is 2.8 ns at the slow corner, from the pin to the deepest register or SRAM.
 
 * Before the tree is built, the port buffer of ``lum_clk`` is taken off the ``tcon_clk`` net, because the tree builder skips a root net that already drives a buffer (CTS-0105).
-* Clock gates are cloned, one clone at the centre of each cluster of at most 16 registers within 120 um (width plus height). A kit gate has drive strength 1, so a clone drives its registers with no buffer only where there are at most 8 (the Liberty fanout limit) and their clock pins and an estimate of the wire stay within 30 fF (about eight registers within 40 um, or six within 75 um), which holds the slew near 125 ps at the typical corner. Otherwise the clone drives one ``sg13g2_buf_2`` for each group of up to 8 registers, and those switch only while the gate is open. The tree builder leaves all these nets alone (``set_cts_config -skip_nets``).
+* Clock gates are cloned, one clone at the centre of each cluster of at most 24 registers within 200 um (width plus height), 224 clones in all. A kit gate has drive strength 1, so a clone drives its registers with no buffer only where there are at most 8 (the Liberty fanout limit) and their clock pins and an estimate of the wire stay within 30 fF (about eight registers within 40 um, or six within 75 um), which holds the slew near 125 ps at the typical corner. Otherwise the clone drives one ``sg13g2_buf_2`` for each group of up to 8 registers, and those switch only while the gate is open. The tree builder leaves all these nets alone (``set_cts_config -skip_nets``).
 * The tree above the gates is built with clusters of 8 (Liberty's fanout limit) within 100 um, 200 um between branch buffers, no latency balancing, no obstruction avoidance and no dummy loads. The balancing strung ``delaybuf`` chains of up to 2.4 ns in front of the zone clock mux, and the avoidance lined the branch buffers up along a halo.
 * The builder's buffer list holds ``sg13g2_buf_2``, ``_4`` and ``_8``. Branches take ``sg13g2_buf_8`` and leaves the smallest buffer whose capacitance limit covers the cluster. Left to its default, the builder took ``sg13g2_buf_16`` for every leaf and branch, which drew half the block's power (record power_1).
 * A ``sg13g2_buf_16`` at the ``tcon_clk`` pin drives the builder's root at the centre of the block, which takes 0.15 ns off every sink.

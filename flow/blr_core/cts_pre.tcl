@@ -22,7 +22,7 @@ utl::info FLW 941 "Port buffer [$port_buffer getName] of lum_clk taken off tcon_
 
 # CLOCK GATE CLONES
 # A gated tree of large buffers drew most of the block's clock power, so the
-# registers behind a gate are split into clusters of at most 16 within 120 um
+# registers behind a gate are split into clusters of at most 24 within 200 um
 # (width plus height), each with a clone of the gate at its centre. A kit gate
 # has drive strength 1, so a clone drives its registers directly only where
 # there are at most 8 (the Liberty fanout limit) and their clock pins and an
@@ -30,15 +30,15 @@ utl::info FLW 941 "Port buffer [$port_buffer getName] of lum_clk taken off tcon_
 # the typical corner against the 150 ps limit at a register's clock pin. That
 # allows about eight registers within 40 um, or six within 75 um. Otherwise
 # the clone drives one sg13g2_buf_2 for each group of up to 8 registers, which
-# switch only while the gate is open. A group's 8 clock pins and 120 um of wire
-# are about 45 fF, which a sg13g2_buf_2 drives in about 105 ps at the typical
-# corner. Clusters of 8 with a clone each cost 0.4 mW more in clock gates, and
-# sg13g2_buf_4 behind the clones 0.3 mW more. The tree builder leaves all
-# these nets alone.
+# switch only while the gate is open. A group's 8 clock pins and its wire are
+# about 45 fF, which a sg13g2_buf_2 drives in about 105 ps at the typical
+# corner. Each clone is clocked at the full rate, and clusters of 16 within
+# 120 um gave 367 clones and 0.8 mW more on the tree database than these 224.
+# The tree builder leaves all these nets alone.
 set load_limit 0.030
-set cluster_size 16
+set cluster_size 24
 set buffer_size 8
-set cluster_span 120.0
+set cluster_span 200.0
 set wire_cap [expr {0.145e-3 * 1.2 / [$block getDbUnitsPerMicron]}]
 
 proc cluster_extent {sinks wire_cap} {
