@@ -61,6 +61,16 @@ On its tree database ``make clock-power`` estimated 15.5 mW (clock 5.2 mW) again
 
 The build was stopped there, since it could not meet the power goal.
 The output branches of ``sg13g2_buf_16`` were taken out again, and the clusters went back to 16 registers within 120 um with one clone, which drives one ``sg13g2_buf_4`` for each group of up to 8 registers where it cannot drive them directly (commit 7eccaea): 367 clones and 308 buffers behind them.
-On that tree database ``make clock-power`` estimated 14.7 mW, 0.6 mW above the first build's, mostly in the 308 ``sg13g2_buf_4`` behind the clones. With ``sg13g2_buf_2`` there instead (commit after 7eccaea) it estimated 14.6 mW (clock 4.4 mW), and that build was run to the end (below).
+On that tree database ``make clock-power`` estimated 14.7 mW, 0.6 mW above the first build's, mostly in the 308 ``sg13g2_buf_4`` behind the clones.
+With ``sg13g2_buf_2`` behind the clones (commit f6b162f) it estimated 14.6 mW (clock 4.4 mW), too close to the goal once routing adds its 0.3 mW.
+Every clone is clocked at the full rate and is a sink of the always-running tree, while the buffers behind it switch only while the gate is open, so fewer and larger clusters cost less.
+With clusters of up to 24 registers within 200 um (commit 9637d16) the tree has 224 clones and 369 buffers behind them, and the estimate is 13.8 mW (clock 3.6 mW):
+
+.. code-block:: text
+
+   clusters of 16 within 120 um   367 clones   total 14.6 mW   clock 4.36 mW   sg13g2_slgcp_1 0.79 mW
+   clusters of 24 within 200 um   224 clones   total 13.8 mW   clock 3.56 mW   sg13g2_slgcp_1 0.50 mW
+
+The worst register clock pin slew on that database is 0.120 ns at the typical corner.
 The luminance bus setup of the first build is left open.
 
