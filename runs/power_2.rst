@@ -74,3 +74,24 @@ With clusters of up to 24 registers within 200 um (commit 9637d16) the tree has 
 The worst register clock pin slew on that database is 0.120 ns at the typical corner.
 The luminance bus setup of the first build is left open.
 
+Third build
+-----------
+
+The third build (commit 9637d16, in the development tree) ran from the clock tree step through the ECO stage, the views and the sign-off run of ``blr_core``.
+The ECO stage found no port register more than 0.3 ns early and no net over a fanout of 8 after its route, and routed 402 nets again.
+
+.. code-block:: text
+
+   power_mw 13.99 (sign-off power check, typical corner, workload window)
+   setup +0.587 ns at slow (u_lum_out/lum_data[12] to its pin), shift +4.044 ns
+   hold  +0.051 ns at fast in func (lum_data[5] to its pin), +0.044 ns in shift
+   FAIL  electrical   slew at slow: 5 pins over 1.0 ns, worst u_lum_out/wire10550/A 1.131 ns
+   FAIL  clocks       one item (see below)
+
+By part of the window (``scripts/power_windows.py`` on its sign-off netlist): blank part 20.06 mW, active part 9.26 mW, frame average 9.57 mW, of which 3.25 mW in the clock network.
+The power goal is met with 1.0 mW to spare, and the hold slack is back above release 1.1's +0.027 ns.
+The fanout and port skew failures of the first build are gone.
+Two failures are left.
+Five pins of two nets in ``u_lum_out`` (``_104_/Y`` and ``_181_/Y`` with their repair buffers) reach 1.12 to 1.13 ns of slew at the slow corner, above the 1.0 ns of the SDC, although the ECO stage repairs slew with a 30% margin on its own extraction.
+The luminance bus setup stays about 0.1 ns below release 1.1's, as in the first build.
+
