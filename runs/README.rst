@@ -400,7 +400,7 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - ``power_2.rst``
    * - power build 3
      - ``blr_core``
-     - gate clones over clusters of up to 24 within 200 um, buffers behind them, port and fanout fixes in the ECO stage: 13.99 mW; sign-off FAIL on 5 slew pins (1.131 ns at slow) and one clocks item
+     - gate clones over clusters of up to 24 within 200 um, buffers behind them, port and fanout fixes in the ECO stage: 13.99 mW; sign-off FAIL on 4 slew pins (1.131 ns at slow) and port skew (0.579 ns)
      - +0.587 (sign-off)
      - 0
      - +0.044 (sign-off)

@@ -85,13 +85,16 @@ The ECO stage found no port register more than 0.3 ns early and no net over a fa
    power_mw 13.99 (sign-off power check, typical corner, workload window)
    setup +0.587 ns at slow (u_lum_out/lum_data[12] to its pin), shift +4.044 ns
    hold  +0.051 ns at fast in func (lum_data[5] to its pin), +0.044 ns in shift
-   FAIL  electrical   slew at slow: 5 pins over 1.0 ns, worst u_lum_out/wire10550/A 1.131 ns
-   FAIL  clocks       one item (see below)
+   FAIL  electrical   slew at slow: 4 pins over 1.0 ns, worst u_lum_out/wire10550/A 1.131 ns
+   FAIL  clocks       port_skew core_clk 0.579 ns (at most 0.5), u_lum_out/lum_data[3] at 1.396, mean 1.975;
+                      3 of 23 port registers over
 
 By part of the window (``scripts/power_windows.py`` on its sign-off netlist): blank part 20.06 mW, active part 9.26 mW, frame average 9.57 mW, of which 3.25 mW in the clock network.
 The power goal is met with 1.0 mW to spare, and the hold slack is back above release 1.1's +0.027 ns.
 The fanout and port skew failures of the first build are gone.
 Two failures are left.
-Five pins of two nets in ``u_lum_out`` (``_104_/Y`` and ``_181_/Y`` with their repair buffers) reach 1.12 to 1.13 ns of slew at the slow corner, above the 1.0 ns of the SDC, although the ECO stage repairs slew with a 30% margin on its own extraction.
+
+* Four pins of two nets in ``u_lum_out`` (``_104_/Y`` and ``_181_/Y`` with their repair buffers) reach 1.12 to 1.13 ns of slew at the slow corner, above the 1.0 ns of the SDC, although the ECO stage repairs slew with a 30% margin on its own extraction.
+* The port skew is back. The ECO stage saw the 23 port registers at a mean of 1.585 ns at slow with none more than 0.3 ns early, while sign-off puts the mean at 1.975 ns and ``lum_data[3]`` 0.579 ns early. The ECO stage's extraction has no derate and reads the long clock wires of the south-west corner lighter than sign-off does, so its bound of 0.3 ns is not enough there. The port registers need their bound set against sign-off's figures, or a branch of their own.
 The luminance bus setup stays about 0.1 ns below release 1.1's, as in the first build.
 

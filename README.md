@@ -26,7 +26,7 @@ Its power breakdown (record power_1) put 11.2 of its 21.7 mW in the clock networ
 | frame average (31 blank, 1,080 active lines) | 15.80 mW | 9.99 mW | 9.57 mW |
 
 The third power build (the flow of commit 9637d16, built in a development tree from the clock tree step on) meets the 15.0 mW goal at 13.99 mW, 35% below release 1.1, with hold at +0.044 ns.
-Its sign-off run of `blr_core` still fails on five pins of two nets in the output stage with 1.12 to 1.13 ns of slew at slow against 1.0 ns, and on one item of the clocks check, and the luminance bus setup is +0.587 ns against release 1.1's +0.691 ns (record power_2).
+Its sign-off run of `blr_core` still fails on four pins of two nets in the output stage with 1.12 to 1.13 ns of slew at slow against 1.0 ns, and on port skew (0.579 ns against 0.5 ns, the south-west luminance registers early), and the luminance bus setup is +0.587 ns against release 1.1's +0.691 ns (record power_2).
 Release 2.0 has no clean-checkout `make signoff` yet, so the figures in the targets table below are those of release 1.1.
 
 **Release 1.1: forced luminance, signed off at both levels.** Release 1.1 added `LUM_FORCE` as a functional ECO on the routed release 1.0 block (record blr_core_eco_force_1). `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit a6a9c64 rebuilt release 1.0 at both levels, applied the ECO and rebuilt the chip in 2 hours 16 minutes, exited 0 with the checkout unchanged, and gave SIGNOFF PASS for `blr_core`, `blr_chip`, `blr_core_eco` and `blr_chip_eco`, with every project check and the hand-off of release 1.1 passing (record release_1_1). `signoff run --release` passed on both ECO configurations. The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off.
@@ -37,7 +37,7 @@ Open:
 
 - Release 2.0: a clean-checkout `make signoff` with SIGNOFF PASS at both levels and the power goal (`power_mw` at most 15.0 mW in `signoff/blr_core.toml`), `signoff run --release`, the kit's extra DRC rules on the final chip GDS, the board timing sheet, integration notes and pad ring figures of release 2.0.
 - Release 2.0 gives away setup on the luminance bus: the small-buffer tree from the root to the output registers has a higher ratio of slow to fast delay (about 2.8) than the delay cells that hold the bus behind `lum_clk` (2.65), so the bus setup at slow fell to +0.579 ns in the first power build and +0.587 ns in the third. Making that path `sg13g2_buf_16` again cost about 0.7 mW on the tree database (record power_2).
-- The third power build's `blr_core` sign-off fails on five pins of two output-stage nets (slew up to 1.131 ns at slow) and one clocks item, and its chip has not been checked.
+- The third power build's `blr_core` sign-off fails on four pins of two output-stage nets (slew up to 1.131 ns at slow) and on port skew (0.579 ns, which the ECO stage's own extraction read as under 0.3 ns), and its chip has not been checked.
 - The merged base's own sign-off run failed the electrical check on one net (1.199 ns of slew against 1.0 ns at slow, record power_1); the power builds replace its tree and routing.
 - Both ECO stages route only the nets they touch, but the router still moves neighbours, each listed by the stages' wire digest.
 - The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V); `make sso` shows it failing on a ring with one IOVDD pad instead (record blr_chip_pads_2).
