@@ -98,3 +98,33 @@ Two failures are left.
 * The port skew is back. The ECO stage saw the 23 port registers at a mean of 1.585 ns at slow with none more than 0.3 ns early, while sign-off puts the mean at 1.975 ns and ``lum_data[3]`` 0.579 ns early. The ECO stage's extraction has no derate and reads the long clock wires of the south-west corner lighter than sign-off does, so its bound of 0.3 ns is not enough there. The port registers need their bound set against sign-off's figures, or a branch of their own.
 The luminance bus setup stays about 0.1 ns below release 1.1's, as in the first build.
 
+The same run then built and signed off the chip around the block, and ran the project's checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - third power build
+   * - ``blr_chip`` verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on ``levels`` alone (28 checks passed, DRC and LVS among them)
+   * - chip power on the workload (block and pads)
+     - 37.92 mW
+     - 30.51 mW
+   * - chip setup at slow / hold at fast
+     - +1.012 / +0.448 ns
+     - +0.867 / +0.448 ns
+   * - insertion at slow, block / from the chip's ``tcon_clk`` pad
+     - 2.106 / 2.545 ns
+     - 2.379 / 2.858 ns (budgets 2.8 / 3.5 ns)
+   * - chip Metal5 / Activ / GatPoly density
+     - 57.23 / 36.24 / 18.58%
+     - 57.87 / 36.09 / 18.71%
+   * - flat timing, scan shift, four-state reset
+     - 47, 39, 27 passed
+     - 47, 39, 27 passed
+
+The board timing sheet still holds release 1.1's figures, so its check failed against this build's flat timing, as it must until the sheet is written from a release 2.0 run.
+The chip's setup is 0.145 ns below release 1.1's, on the same luminance bus window.
+

@@ -37,7 +37,7 @@ Open:
 
 - Release 2.0: a clean-checkout `make signoff` with SIGNOFF PASS at both levels and the power goal (`power_mw` at most 15.0 mW in `signoff/blr_core.toml`), `signoff run --release`, the kit's extra DRC rules on the final chip GDS, the board timing sheet, integration notes and pad ring figures of release 2.0.
 - Release 2.0 gives away setup on the luminance bus: the small-buffer tree from the root to the output registers has a higher ratio of slow to fast delay (about 2.8) than the delay cells that hold the bus behind `lum_clk` (2.65), so the bus setup at slow fell to +0.579 ns in the first power build and +0.587 ns in the third. Making that path `sg13g2_buf_16` again cost about 0.7 mW on the tree database (record power_2).
-- The third power build's `blr_core` sign-off fails on four pins of two output-stage nets (slew up to 1.131 ns at slow) and on port skew (0.579 ns, which the ECO stage's own extraction read as under 0.3 ns), and its chip has not been checked.
+- The third power build's `blr_core` sign-off fails on four pins of two output-stage nets (slew up to 1.131 ns at slow) and on port skew (0.579 ns, which the ECO stage's own extraction read as under 0.3 ns). Its chip fails on `levels` alone, draws 30.51 mW against 37.92 mW in release 1.1, and keeps hold (+0.448 ns) but not setup (+0.867 against +1.012 ns); insertion is 2.379 ns in the block and 2.858 ns from the pad, chip Metal5 57.87% (record power_2).
 - The merged base's own sign-off run failed the electrical check on one net (1.199 ns of slew against 1.0 ns at slow, record power_1); the power builds replace its tree and routing.
 - Both ECO stages route only the nets they touch, but the router still moves neighbours, each listed by the stages' wire digest.
 - The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V); `make sso` shows it failing on a ring with one IOVDD pad instead (record blr_chip_pads_2).
