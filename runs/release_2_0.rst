@@ -44,10 +44,6 @@ We cloned both commits beside a copy of release 2.0's locked files and ran ``sig
    f4c81fa  blr_chip_eco  FAIL  lock  1 of 50 locked files are missing or changed: tb/blr_tb.sv
 
 A whole run there fails ``lock`` in every configuration, and the chip's ``levels`` check then fails with its block's verdict.
-In a clone of its own, with no locked files beside it, the check has nothing to compare:
-
-.. code-block:: text
-
-   f4c81fa  blr_core_eco  N/A   lock  there is no ../shared/lock, so nothing was compared
+In a clone of its own, with no locked files beside it, the check has nothing to compare and reports N/A for ``blr_core_eco`` of f4c81fa.
 
 A rebuild of either release therefore belongs in a clone of its own. The release runs of records release_1_0_1 and release_1_1 gave SIGNOFF PASS against the locked files of their own time, and the README gives each commit with its commands.
