@@ -127,9 +127,48 @@ proc restore_filler_cells {block fillers} {
 }
 
 # LUMINANCE BUS
-# An output that trails lum_clk by less than the bound (ns) at the fast
-# corner gets short delay cells in front of its port buffer, three at most.
-# One cell left an output of the first ECO 0.07 ns short in sign-off.
+# Each output must trail lum_clk at the fast corner by the bound (ns), and
+# every bit of trail beyond it costs about 2.6 times as much setup slack at
+# the slow corner. The tree step's sg13g2_dlygate4sd3_1 cells are 0.25 ns
+# apiece at the fast corner, so some outputs overshoot by 0.2 ns. Here an
+# output short of the bound gets sg13g2_dlygate4sd1_1 cells in front of its
+# port buffer, three at most. An output past the bound then takes, one at a
+# time, whichever smaller delay cell or larger port buffer leaves it least
+# above the bound, until none keeps it there.
+proc lum_trail {block name clock_pin} {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_pin [get_pins "[[$iterm getInst] getName]/X"]
+    }
+  }
+  set arrival [expr {min([get_property $output_pin arrival_min_rise], [get_property $output_pin arrival_min_fall])}]
+  return [expr {$arrival - [get_property $clock_pin arrival_min_rise]}]
+}
+
+# The delay cells between an output's register and its port buffer, nearest
+# the buffer first.
+proc lum_delay_cells {block name} {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  set cells {}
+  while 1 {
+    set driver "NULL"
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || ![string match sg13g2_dlygate4sd* [[$driver getMaster] getName]]} {
+      return $cells
+    }
+    lappend cells $driver
+    set inst $driver
+  }
+}
+
 proc trail_lum_bus {block bound} {
   set clock_pin ""
   foreach iterm [[[$block findBTerm lum_clk] getNet] getITerms] {
@@ -137,11 +176,14 @@ proc trail_lum_bus {block bound} {
       set clock_pin [get_pins "[[$iterm getInst] getName]/X"]
     }
   }
-  set clock_arrival [get_property $clock_pin arrival_min_rise]
   set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set smaller {sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+  set larger {sg13g2_buf_1 {sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_2 sg13g2_buf_4}
   set added 0
+  set swapped 0
   foreach bterm [$block getBTerms] {
-    if {![string match "lum_data*" [$bterm getName]] && [$bterm getName] != "lum_valid"} {
+    set name [$bterm getName]
+    if {![string match "lum_data*" $name] && $name != "lum_valid"} {
       continue
     }
     foreach iterm [[$bterm getNet] getITerms] {
@@ -149,10 +191,11 @@ proc trail_lum_bus {block bound} {
         set driver [$iterm getInst]
       }
     }
-    set output_pin [get_pins "[$driver getName]/X"]
+
+    # Short outputs
     for {set count 0} {$count < 3} {incr count} {
-      set arrival [expr {min([get_property $output_pin arrival_min_rise], [get_property $output_pin arrival_min_fall])}]
-      if {$arrival - $clock_arrival >= $bound} {
+      set trail [lum_trail $block $name $clock_pin]
+      if {$trail >= $bound} {
         break
       }
       set index 0
@@ -168,12 +211,77 @@ proc trail_lum_bus {block bound} {
       [$cell findITerm X] connect $net
       $cell setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
       $cell setPlacementStatus PLACED
-      utl::info FLW 960 [format "%s trailed lum_clk by %.3f ns at the fast corner, one delay cell added." \
-        [$bterm getName] [expr {$arrival - $clock_arrival}]]
+      utl::info FLW 960 [format "%s trailed lum_clk by %.3f ns at the fast corner, one delay cell added." $name $trail]
       incr added
     }
+
+    # Long outputs
+    set start [lum_trail $block $name $clock_pin]
+    while 1 {
+      set moves {}
+      foreach cell [concat [list $driver] [lum_delay_cells $block $name]] {
+        set master [[$cell getMaster] getName]
+        foreach table [list $smaller $larger] {
+          if {[dict exists $table $master]} {
+            foreach other [dict get $table $master] {
+              lappend moves [list $cell $master $other]
+            }
+          }
+        }
+      }
+      set best ""
+      set best_trail 1e9
+      foreach move $moves {
+        lassign $move cell master other
+        replace_cell [$cell getName] $other
+        set trail [lum_trail $block $name $clock_pin]
+        replace_cell [$cell getName] $master
+        if {$trail >= $bound && $trail < $best_trail} {
+          set best $move
+          set best_trail $trail
+        }
+      }
+      if {$best == ""} {
+        break
+      }
+      lassign $best cell master other
+      replace_cell [$cell getName] $other
+      incr swapped
+    }
+    set trail [lum_trail $block $name $clock_pin]
+    utl::info FLW 962 [format "%s trails lum_clk by %.3f ns at the fast corner (%.3f before the swaps)." \
+      $name $trail $start]
   }
-  utl::info FLW 961 "$added delay cells added on the luminance bus."
+  utl::info FLW 961 "$added delay cells added and $swapped cells swapped on the luminance bus."
+}
+
+# The bus cells keep their masters through the later repairs on placement
+# estimates, which upsized some port buffers of the first small-buffer build
+# after its bus had been delayed, and took 0.07 ns of trail from them.
+proc hold_lum_bus {block flag} {
+  set names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match "lum_data*" $name] && $name != "lum_valid" && $name != "lum_clk"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend names [[$iterm getInst] getName]
+      }
+    }
+    if {$name != "lum_clk"} {
+      foreach cell [lum_delay_cells $block $name] {
+        lappend names [$cell getName]
+      }
+    }
+  }
+  if {$flag} {
+    set_dont_touch [get_cells $names]
+  } else {
+    unset_dont_touch [get_cells $names]
+  }
+  return [llength $names]
 }
 
 # Every gap left in the rows takes plain fill cells, two sites wide where it

@@ -166,12 +166,14 @@ proc repair_shift_hold {margin} {
 
 # PORT REGISTER SKEW
 # Sign-off holds the clock arrival of every register at a port within 0.5 ns
-# of their mean at the slow corner. The small leaf buffers put some luminance
-# registers up to 0.54 ns early once routed, so a port register more than the
-# bound (ns) ahead of the mean gets sg13g2_buf_2 cells in front of its clock
-# pin, one for each step (ns) beyond the bound and four at most. The counts
-# come from the arrivals before any insertion, so that the caller decides
-# which parasitics they rest on, and re-estimates afterwards.
+# of the mean arrival of all registers of its clock, at every corner. The
+# small leaf buffers put some luminance registers up to 0.58 ns early once
+# routed, so a port register more than the bound (ns) ahead of the mean gets
+# sg13g2_buf_2 cells in front of its clock pin, one for each step (ns) beyond
+# the bound and four at most. The mean is the caller's: the tree step takes
+# the port registers' own, and the ECO stage the clock's over all registers.
+# The counts come from the arrivals before any insertion, so that the caller
+# decides which parasitics they rest on, and re-estimates afterwards.
 proc port_register {iterm forward} {
   set inst [$iterm getInst]
   while {[$inst findITerm CLK] == "NULL"} {
@@ -193,7 +195,7 @@ proc port_register {iterm forward} {
   return $inst
 }
 
-proc balance_port_registers {block bound step} {
+proc balance_port_registers {block bound step {mean ""}} {
   set clock_pins {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -210,11 +212,13 @@ proc balance_port_registers {block bound step} {
       }
     }
   }
-  set total 0.0
-  foreach pin $clock_pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  if {$mean == ""} {
+    set total 0.0
+    foreach pin $clock_pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $clock_pins]}]
   }
-  set mean [expr {$total / [llength $clock_pins]}]
   set buffers 0
   foreach pin $clock_pins {
     set early [expr {$mean - [get_property $pin arrival_max_rise]}]
@@ -226,6 +230,59 @@ proc balance_port_registers {block bound step} {
       incr buffers
     }
   }
-  utl::info FLW 956 [format "%d port registers at a mean of %.3f ns at the slow corner, %d buffers for the early ones." \
+  utl::info FLW 956 [format "%d port registers against a mean of %.3f ns at the slow corner, %d buffers for the early ones." \
     [llength $clock_pins] $mean $buffers]
+}
+
+# The mean late arrival of the clock's edge-triggered registers, SRAMs left
+# out, as sign-off takes it for the port budgets and the port register skew.
+proc register_mean_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  utl::info FLW 957 [format "%s reaches %d registers at a mean of %.3f ns." $clock $count [expr {$total / $count}]]
+  return [expr {$total / $count}]
+}
+
+# SLOW NETS
+# A gate that drives a long wire can leave a slew past the Liberty limit
+# that repair_design does not mend, because it rebuffers against its own
+# estimate of the wire (two output-stage nets of 146 fF at 1.13 ns in the
+# third small-buffer build). Every net whose slew at a load passes the bound
+# (ns) on extracted wires gets a sg13g2_buf_4 at its driver.
+proc buffer_slow_nets {block bound} {
+  set index 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    set driver "NULL"
+    set slow 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [get_property $pin slew_max_rise]
+        if {$slew != ""} {
+          set slow [expr {max($slow, $slew, [get_property $pin slew_max_fall])}]
+        }
+      }
+    }
+    if {$driver == "NULL" || $slow < $bound || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name slow_net_buffer_$index \
+      -net_name slow_net_$index
+    utl::info FLW 958 [format "%s had a slew of %.3f ns, buffered at its driver." [$net getName] $slow]
+    incr index
+  }
 }

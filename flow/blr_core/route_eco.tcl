@@ -31,6 +31,13 @@ buffer_sram_inputs $block 0.30
 # Sign-off extraction reads slews up to 11% above this one, and the diodes of
 # the antenna repair after the route add their load, so the margin is 30%.
 repair_design -slew_margin 30 -cap_margin 20 -verbose
+buffer_slow_nets $block 0.75
+
+# PORT REGISTER SKEW
+# Against the mean of all core_clk registers, as sign-off measures it, with
+# 0.1 ns kept for the routes still to come. Ahead of the hold repair, so that
+# the paths into the delayed registers are repaired against their new clock.
+balance_port_registers $block 0.4 0.13 [register_mean_arrival core_clk]
 
 # HOLD IN BOTH MODES
 # Sign-off read SRAM input hold up to 0.035 ns below this extraction in the
@@ -40,16 +47,14 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_shift_hold $eco_hold_margin
 
 # LUMINANCE BUS
-# The bus keeps out of repair (flow SDC), so an output that trails lum_clk by
-# less than 1.55 ns at the fast corner on extracted wires gets short delay
-# cells in front of its port buffer, as in the tree step.
-trail_lum_bus $block 1.55
+# The bus keeps out of repair (flow SDC). The output with the least trail in
+# the third small-buffer build read 0.012 ns less in sign-off than on this
+# extraction and held 0.051 ns of hold there at 1.487 ns, so 1.505 ns here
+# leaves it about 0.06 ns. The bus cells then keep their masters until the
+# end of the stage.
+trail_lum_bus $block 1.505
 global_connect
-
-# PORT REGISTER SKEW
-# On the extracted wires, after the bus delay, since a later clock at a
-# luminance register only makes its output trail lum_clk by more.
-balance_port_registers $block 0.3 0.12
+utl::info FLW 963 "[hold_lum_bus $block 1] luminance bus cells kept out of the repairs below."
 
 # NEW NETS
 # The SPEF knows nothing of the nets that the repair made, and a fanout
@@ -134,6 +139,7 @@ foreach name $strays {
   utl::warn FLW 983 "Wire of untouched net $name changed."
 }
 
+hold_lum_bus $block 0
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
