@@ -135,6 +135,12 @@ proc restore_filler_cells {block fillers} {
 # port buffer, three at most. An output past the bound then takes, one at a
 # time, whichever smaller delay cell or larger port buffer leaves it least
 # above the bound, until none keeps it there.
+# Every port buffer is at least a sg13g2_buf_2. The SDC loads each port with
+# 0.1 pF, more than the pad and chip wire that the port drives, and a
+# sg13g2_buf_1 is the most sensitive to it. In the second tuned build the
+# outputs behind a sg13g2_buf_1 gained 0.355 ns of hold from the block to
+# flat chip timing, the others 0.40 ns, and lum_data[2] fell to +0.437 ns at
+# the chip.
 proc lum_trail {block name clock_pin} {
   foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -178,7 +184,7 @@ proc trail_lum_bus {block bound} {
   }
   set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set smaller {sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
-  set larger {sg13g2_buf_1 {sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_2 sg13g2_buf_4}
+  set larger {sg13g2_buf_2 sg13g2_buf_4}
   set added 0
   set swapped 0
   foreach bterm [$block getBTerms] {
@@ -190,6 +196,12 @@ proc trail_lum_bus {block bound} {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
+    }
+
+    # Port buffer
+    if {[[$driver getMaster] getName] == "sg13g2_buf_1"} {
+      replace_cell [$driver getName] sg13g2_buf_2
+      incr swapped
     }
 
     # Short outputs
@@ -255,11 +267,14 @@ proc trail_lum_bus {block bound} {
   utl::info FLW 961 "$added delay cells added and $swapped cells swapped on the luminance bus."
 }
 
-# The bus cells keep their masters through the later repairs on placement
-# estimates, which upsized some port buffers of the first small-buffer build
-# after its bus had been delayed, and took 0.07 ns of trail from them.
+# The bus cells keep their masters, and the bus nets their cells, through
+# the later repairs on placement estimates. In the third small-buffer build
+# those repairs upsized a port buffer after the trail was set, and in the
+# first tuned build they put a sg13g2_buf_8 between some port buffers and
+# their ports, which took up to 0.09 ns of trail from eight outputs.
 proc hold_lum_bus {block flag} {
   set names {}
+  set nets {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![string match "lum_data*" $name] && $name != "lum_valid" && $name != "lum_clk"} {
@@ -267,19 +282,26 @@ proc hold_lum_bus {block flag} {
     }
     foreach iterm [[$bterm getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        lappend names [[$iterm getInst] getName]
+        set buffer [$iterm getInst]
       }
     }
-    if {$name != "lum_clk"} {
-      foreach cell [lum_delay_cells $block $name] {
-        lappend names [$cell getName]
-      }
+    lappend names [$buffer getName]
+    lappend nets [get_nets -of_objects [get_pins "[$buffer getName]/X"]]
+    if {$name == "lum_clk"} {
+      continue
+    }
+    lappend nets [get_nets -of_objects [get_pins "[$buffer getName]/A"]]
+    foreach cell [lum_delay_cells $block $name] {
+      lappend names [$cell getName]
+      lappend nets [get_nets -of_objects [get_pins "[$cell getName]/A"]]
     }
   }
   if {$flag} {
     set_dont_touch [get_cells $names]
+    set_dont_touch $nets
   } else {
     unset_dont_touch [get_cells $names]
+    unset_dont_touch $nets
   }
   return [llength $names]
 }

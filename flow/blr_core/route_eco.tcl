@@ -50,11 +50,11 @@ repair_shift_hold $eco_hold_margin
 # The bus keeps out of repair (flow SDC). The output with the least trail in
 # the third small-buffer build read 0.012 ns less in sign-off than on this
 # extraction and held 0.051 ns of hold there at 1.487 ns, so 1.505 ns here
-# leaves it about 0.06 ns. The bus cells then keep their masters until the
-# end of the stage.
+# leaves it about 0.06 ns. The bus cells and nets are then left alone until
+# the end of the stage.
 trail_lum_bus $block 1.505
 global_connect
-utl::info FLW 963 "[hold_lum_bus $block 1] luminance bus cells kept out of the repairs below."
+utl::info FLW 963 "[hold_lum_bus $block 1] luminance bus cells and their nets kept out of the repairs below."
 
 # NEW NETS
 # The SPEF knows nothing of the nets that the repair made, and a fanout
