@@ -120,7 +120,7 @@ The budget for the block's tree is 2.8 ns at the slow corner, from the pin to th
 * ``lum_clk`` is taken from that root buffer's net. It then leaves its port about 1.0 ns ahead of the output registers at the slow corner. Each luminance output gets delay cells between its register and its port buffer until it trails ``lum_clk`` by 1.55 ns at the fast corner, against the 1.40 ns that the minimum output delay and hold uncertainty require.
 * Each SRAM gets an ``sg13g2_buf_4`` of its own at its clock pin, because a leaf of small buffers gave up to 230 ps of slew there at the typical corner. The SRAMs come out of the tree ahead of the mean register, which helps the read paths and SRAM input hold. An SRAM whose buffer is less than 0.55 ns ahead is moved to an earlier branch within 150 um, if one lands within 0.3 ns of 0.8 ns ahead of the registers.
 * After the tree is built, a leaf buffer whose output slew at the slow corner exceeds 180 ps is sized up a step, and a gate clone over that slew gets a buffer, so that the clock pins keep a margin under the 150 ps that sign-off allows at the typical corner.
-* A port register more than 0.3 ns ahead of the mean of the 23 port registers at the slow corner gets ``sg13g2_buf_2`` cells in front of its clock pin, against sign-off's 0.5 ns bound on port skew. The ECO stage does the same again on extracted wires, where the luminance registers in the south-west corner came out 0.54 ns early in the first build.
+* A port register more than 0.3 ns ahead of the mean of the 23 port registers at the slow corner gets ``sg13g2_buf_2`` cells in front of its clock pin. Sign-off's bound on port skew is 0.5 ns from the mean of all registers of the clock, which the ECO stage takes on extracted wires (below).
 
 We choose the root branch for ``lum_clk`` because every delay in the bus window grows about 2.3 times from the fast to the slow corner.
 A branch 0.85 ns ahead of the output registers needed 104 delay cells and left 0.27 ns of setup at the slow corner, and the root branch needs 73 and leaves 0.69 ns.
@@ -154,7 +154,10 @@ The routed tree is faster than the placement estimates, and more so on the short
 One ECO stage on the routed block (``make flow-route-eco``) takes on what is left:
 
 #. A session of its own extracts the block and writes a SPEF. Extraction rewrites every wire in memory in an order that the detailed router cannot read back (DRT-1010, non-orthogonal wires, then some 277,000 false shorts), which is why earlier ECOs had to route the whole block again.
-#. The ECO session reads that SPEF, repairs slew and capacitance with a margin of 20% and hold in both modes with a margin of 0.08 ns, gives every luminance output that trails ``lum_clk`` by less than 1.55 ns at the fast corner short delay cells, and gives early port registers clock buffers as above.
+#. The ECO session reads that SPEF and repairs slew and capacitance with a margin of 30%. A net that still reads over 0.75 ns of slew at a load gets an ``sg13g2_buf_4`` at its driver, because ``repair_design`` rebuffers against its own estimate of the wire and left two output-stage nets of 146 fF at 1.13 ns in the third power build.
+#. A port register more than 0.4 ns ahead of the mean arrival of all ``core_clk`` registers at the slow corner gets ``sg13g2_buf_2`` cells in front of its clock pin, one for each 0.13 ns beyond that. Sign-off holds port registers within 0.5 ns of that mean (1.975 ns in the third power build), which lies about 0.4 ns later than the port registers' own mean.
+#. Hold is repaired in both modes with a margin of 0.08 ns.
+#. Every luminance output must trail ``lum_clk`` by 1.505 ns at the fast corner on this extraction, which is about 0.07 ns of hold in sign-off. An output short of that gets ``sg13g2_dlygate4sd1_1`` cells in front of its port buffer. One that trails by more takes, one step at a time, the smaller delay cell or larger port buffer that leaves it least above 1.505 ns, since the tree step's delay cells come in steps of 0.25 ns at the fast corner and each 0.1 ns of excess trail costs about 0.26 ns of setup at the slow corner. The bus cells then keep their masters through the rest of the stage.
 #. Only new and resized cells are placed. The fill and decap cells come back wherever they still fit, and plain fill cells take the rest of the gaps.
 #. Only the nets whose pins changed or whose cells moved are routed again. The non-default rules of the clock nets are lifted during that route, because the router reads the routed clock wires back without their tapers and holds their pin vias to the doubled spacing, and the kept clock wires are put back afterwards.
 #. The antenna repair of that route puts a diode beside each gate input of a long net, and a diode is a load. Any net that this pushes over a fanout of 8 (in the first build, the enables of the gate clones) is split and routed again, twice at most.

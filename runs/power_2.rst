@@ -128,3 +128,44 @@ The same run then built and signed off the chip around the block, and ran the pr
 The board timing sheet still holds release 1.1's figures, so its check failed against this build's flat timing, as it must until the sheet is written from a release 2.0 run.
 The chip's setup is 0.145 ns below release 1.1's, on the same luminance bus window.
 
+
+Fourth build: port skew, slow nets and the bus trail
+----------------------------------------------------
+
+The fourth build changed only the ECO stage (commit 46ac29e and the commit after it) and ran from the third build's routed block, ``5_3_fillcell.odb``, through the ECO stage, the views and the sign-off runs of both levels.
+
+The diagnosis of the port skew given for the third build was wrong.
+Sign-off holds every port register within 0.5 ns of the mean arrival of all registers of its clock, 2,959 ``core_clk`` registers at 1.975 ns at slow, and not of the 23 port registers' own mean, 1.585 ns in the ECO stage's reading.
+The extractions agree: on the third build's final layout the ECO stage's extraction and sign-off's gave the bus trail at the fast corner within 0.03 ns of each other for every output.
+The ECO stage now measures each port register against the mean of all ``core_clk`` registers (1.936 ns late-derated on its extraction), and gives one more than 0.4 ns early a ``sg13g2_buf_2`` for each 0.13 ns beyond that; four buffers went to ``lum_data[3]``, ``lum_data[5]`` and ``lum_valid``.
+
+``repair_design`` had left the two output-stage nets over the slew limit although it counted them among its violations: ``u_lum_out/_104_`` (``sg13g2_a21oi_2``) drove a repair buffer 350 um away over 146 fF.
+Any net that still reads more than 0.75 ns of slew at a load after that repair now gets an ``sg13g2_buf_4`` at its driver; nine nets did, those two among them.
+
+The bus trail had the most to give.
+From the third build's sign-off, each output's setup at slow and its hold at fast added up to about the same figure once the hold is weighted by 2.8, the ratio of slow to fast delay in the window, while the hold ranged from 0.05 to 0.22 ns:
+
+.. code-block:: text
+
+   lum_data[12]  setup 0.587  hold 0.218      lum_data[5]   setup 1.081  hold 0.051
+   lum_data[15]  setup 0.607  hold 0.169      lum_data[18]  setup 1.019  hold 0.052
+   lum_data[11]  setup 0.636  hold 0.180      lum_valid     setup 1.033  hold 0.060
+
+The tree step's ``sg13g2_dlygate4sd3_1`` cells are 0.25 ns apiece at the fast corner, so an output overshoots the trail by up to that much, and each 0.1 ns of excess costs about 0.26 ns of setup at slow.
+The ECO stage now brings every output to 1.505 ns of trail on its extraction from both sides: short ones get ``sg13g2_dlygate4sd1_1`` cells as before, long ones take smaller delay cells or a larger port buffer, one at a time, whichever leaves them least above 1.505 ns (9 cells added, 13 swapped).
+The bus cells then keep their masters to the end of the stage, since in the third build the later repair on placement estimates had upsized the ``lum_data[5]`` port buffer after its trail was set.
+
+The first run of this stage left output hold at -0.005 ns on ``lum_data[17]`` and -0.002 ns on ``lum_data[16]``, setup +0.856 ns and 14.01 mW.
+Its later repair had put an ``sg13g2_buf_8`` between eight port buffers and their ports (``wire12389`` on ``lum_data[17]``), which took 0.06 to 0.09 ns of trail from each, and the other outputs ended within 0.02 ns of the stage's figure.
+The bus nets are now kept out of that repair too, and the second run gave:
+
+.. code-block:: text
+
+   power_mw 14.01 (sign-off power check, typical corner, workload window)
+   setup +0.782 ns at slow (lum_data[5] to its pin), +0.834 ns on lum_data[8], +0.839 ns on lum_data[18]
+   hold  +0.055 ns at fast (shift, u_spi_bridge/read_data[12] to u_spi_slave/transmit_shift[12]),
+         +0.060 ns in func; bus output hold +0.077 to +0.173 ns
+   PASS  clocks, electrical, slack and every other check but record (figures not yet recorded)
+
+``lum_data[5]`` keeps 0.17 ns of hold, because after its clock buffer no smaller cell leaves it at or above the bound, and its setup is the block's worst.
+The bus setup is now above release 1.1's +0.691 ns on every output.
