@@ -122,22 +122,22 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - high
      - A power goal missed after three attempts stands in ``signoff/pending``, so ``blr_core`` is SIGNOFF OPEN, ``blr_chip`` is OPEN through ``levels``, and no ``--release`` run can pass.
      - The outcome of a miss is stated in advance. The block is OPEN on the power row alone, and the README then says that release 2.0 is not signed off for want of its power goal and that release 1.1 remains the signed-off release.
-     - the ``goals`` check with ``power_mw`` at most 15.0 mW in ``signoff/blr_core.toml`` (passed in the first power build at 14.39 mW, record power_2), and the README's statement of what is signed off
+     - the ``goals`` check with ``power_mw`` at most 15.0 mW in ``signoff/blr_core.toml``, passed at 14.01 mW in the release run (record release_2_0), and the README's statement of what is signed off; the goal was met, so no pending row was needed
    * - P2
      - high
      - The 0.7 um Metal5 fill spacing lived only in the ECO stage's fill rules, so a base built the release 1.0 way takes the chip back to 59.05% Metal5 against the 58% aim, while chip DRC still passes.
      - The spacing is the block's own fill setting (``flow/blr_core/fill.json``), and the chip's Metal5 density is measured on the merged base before any power change.
-     - the chip's Metal5 density on the merged base (57.85%, record power_1) and on the first power build (57.95%, record release_2_0); the release run is still to come
+     - the chip's Metal5 density on the merged base (57.85%, record power_1), on the first power build (57.95%) and in the release run (57.87%, record release_2_0)
    * - P3
      - high
      - A drive-1 clock gate clone on eight registers spread over 150 um of wire carries about 45 fF and gives about 190 ps at the clock pins against 150 ps.
-     - A clone drives its registers directly only up to 30 fF of estimated load (about eight registers within 40 um). A larger cluster gets one ``sg13g2_buf_4`` behind its clone, and any clone whose slew at the slow corner still exceeds 180 ps after the tree gets one too.
-     - the sign-off ``clocks`` check at the typical corner (worst 140.7 ps in the first power build) and the ``electrical`` check at the slow corner, whose fanout items failed in that build on buffers behind clones that drove 16 registers (record power_2)
+     - A clone drives its registers directly only up to 8 registers and 30 fF of estimated load (about eight registers within 40 um). A larger cluster gets one ``sg13g2_buf_2`` for each group of up to 8 registers behind its clone, and any clone whose slew at the slow corner still exceeds 180 ps after the tree gets a buffer too.
+     - the sign-off ``clocks`` check at the typical corner (worst 142.4 ps in the release run) and the ``electrical`` check at the slow corner, whose fanout items failed in the first power build on buffers behind clones that drove 16 registers (records power_2 and release_2_0)
    * - P4
      - medium
      - The mutant draw catches 26 of 30 at release 1.1, exactly the bar, and the bench is locked, so a new gate enable drawn and held open changes only power, no run catches it, and ``mutants`` fails.
      - A new gate's enable is its registers' only load condition, idle logic is held by not loading its registers, and each RTL measure passes the mutants check before it lands.
-     - ``signoff run --only mutants`` on each RTL measure and in the release run. Release 2.0 changes no RTL (record power_1), so the draw is that of the merged base.
+     - ``signoff run --only mutants`` on each RTL measure and in the release run. Release 2.0 changes no RTL (record power_1), so the draw is that of the merged base, and the release run caught 26 of 30 and 19 of 20 control mutants (record release_2_0).
    * - P5
      - medium
      - A clone of release 1.0.1's or 1.1's commit beside release 2.0's locked files fails the lock check on ``tb/blr_tb.sv`` in every configuration, and the chip's ``levels`` check with it.

@@ -157,7 +157,7 @@ One ECO stage on the routed block (``make flow-route-eco``) takes on what is lef
 #. The ECO session reads that SPEF and repairs slew and capacitance with a margin of 30%. A net that still reads over 0.75 ns of slew at a load gets an ``sg13g2_buf_4`` at its driver, because ``repair_design`` rebuffers against its own estimate of the wire and left two output-stage nets of 146 fF at 1.13 ns in the third power build.
 #. A port register more than 0.4 ns ahead of the mean arrival of all ``core_clk`` registers at the slow corner gets ``sg13g2_buf_2`` cells in front of its clock pin, one for each 0.13 ns beyond that. Sign-off holds port registers within 0.5 ns of that mean (1.975 ns in the third power build), which lies about 0.4 ns later than the port registers' own mean.
 #. Hold is repaired in both modes with a margin of 0.08 ns.
-#. Every luminance output must trail ``lum_clk`` by 1.505 ns at the fast corner on this extraction, which is about 0.07 ns of hold in sign-off. An output short of that gets ``sg13g2_dlygate4sd1_1`` cells in front of its port buffer. One that trails by more takes, one step at a time, the smaller delay cell or larger port buffer that leaves it least above 1.505 ns, since the tree step's delay cells come in steps of 0.25 ns at the fast corner and each 0.1 ns of excess trail costs about 0.26 ns of setup at the slow corner. The bus cells then keep their masters through the rest of the stage.
+#. Every luminance output must trail ``lum_clk`` by 1.505 ns at the fast corner on this extraction, which is about 0.07 ns of hold in sign-off. An output short of that gets ``sg13g2_dlygate4sd1_1`` cells in front of its port buffer. One that trails by more takes, one step at a time, the smaller delay cell or larger port buffer that leaves it least above 1.505 ns, since the tree step's delay cells come in steps of 0.25 ns at the fast corner and each 0.1 ns of excess trail costs about 0.26 ns of setup at the slow corner. Every port buffer of the bus is made at least an ``sg13g2_buf_2`` first, because the SDC's 0.1 pF port load overstates the pad and chip wire most for the weakest buffer, and outputs behind an ``sg13g2_buf_1`` then kept 0.045 ns less hold at the chip than the others. The bus cells and nets are then left out of the rest of the stage's repairs.
 #. Only new and resized cells are placed. The fill and decap cells come back wherever they still fit, and plain fill cells take the rest of the gaps.
 #. Only the nets whose pins changed or whose cells moved are routed again. The non-default rules of the clock nets are lifted during that route, because the router reads the routed clock wires back without their tapers and holds their pin vias to the doubled spacing, and the kept clock wires are put back afterwards.
 #. The antenna repair of that route puts a diode beside each gate input of a long net, and a diode is a load. Any net that this pushes over a fanout of 8 (in the first build, the enables of the gate clones) is split and routed again, twice at most.

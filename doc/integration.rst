@@ -6,8 +6,8 @@ It has 42 signal pins with the chip's signal names (19 inputs, 23 outputs), thre
 Its supply pins are TopMetal1 straps, and its signals route on Metal2 to Metal5.
 ``blr_chip`` places it R0 at (373.92, 371.70) um in a 2,180 um die, inside a core ring fed from the pad ring.
 
-Measured figures come from the runs named beside them, on the block of release 1.1 (record release_1_1) unless the run says otherwise, and each sits in a table.
-Release 1.1 adds the ``LUM_FORCE`` register to the routed release 1.0 block as a functional ECO, and the section Release 1.1 says what that changes for a parent.
+Measured figures come from the runs named beside them, on the block of release 2.0 (record release_2_0) unless the run says otherwise, and each sits in a table.
+Release 2.0 is a power release with the function of release 1.1, and the sections Release 1.1 and Release 2.0 say what each changed for a parent.
 The floorplan, grid and tree inside the block are in the blr_core floorplan and layout notes and are not repeated here.
 
 Outline
@@ -138,8 +138,8 @@ Activ and GatPoly are a different matter, because the block alone stays under th
      - 28.7% / 16.2%
      - slew trim ECO, variant ``trim2``, an earlier block (not counted on the release block)
    * - Activ / GatPoly over the ``blr_chip`` die, kit minimum 35% / 15%
-     - 36.2% / 18.6%
-     - release 1.1, as in release 1.0
+     - 36.1% / 18.7%
+     - release 2.0 (36.2% / 18.6% in release 1.1)
 
 Clock pin and insertion delay
 -----------------------------
@@ -160,28 +160,28 @@ The block's tree may take 2.8 ns of it from its pin, which leaves 0.7 ns outside
      - fast
      - run
    * - block pin to the deepest register or SRAM (``make check-insertion``)
-     - 2.106 ns
-     - 1.027 ns
-     - release 1.1
+     - 2.384 ns
+     - 1.098 ns
+     - release 2.0
    * - block pin to the deepest register, flow's extraction
      - 2.04 ns
      - 0.88 ns
      - final run 1 (before the ECOs)
    * - chip pad to the deepest register or SRAM, flat (``make check-insertion-chip``)
-     - 2.545 ns
-     - 1.155 ns
-     - release 1.1
+     - 2.863 ns
+     - 1.202 ns
+     - release 2.0
    * - left for the pad and parent wiring, 3.5 ns less the block pin figure
-     - 1.39 ns
+     - 1.12 ns
      -
-     - release 1.1
+     - release 2.0
    * - taken by the pad and wiring of ``blr_chip``, chip less block figure
-     - about 0.44 ns
+     - about 0.48 ns
      -
-     - release 1.1
+     - release 2.0
 
-Release 1.0 gave 2.096 and 1.020 ns at the block pin and 2.533 and 1.149 ns from the chip pad.
-The two release 1.1 figures are measured separately, the block figure with a ``sg13g2_buf_2`` driving the pin, and their difference is an estimate.
+Release 1.1 gave 2.106 and 1.027 ns at the block pin and 2.545 and 1.155 ns from the chip pad. The tree of small buffers in release 2.0 is slower and draws a fifth of the power.
+The two figures of each release are measured separately, the block figure with a ``sg13g2_buf_2`` driving the pin, and their difference is an estimate.
 With this block a parent has more than the 0.7 ns for its pad and wiring at the slow corner, but a block rebuilt up to its 2.8 ns budget would leave only 0.7 ns.
 The port budgets below count from the clock pin of the block, and the parent's clock delay to that pin moves the input and output windows with it (Trevally-BLR design review, R10).
 
@@ -205,13 +205,13 @@ The reasons for the branch are in the blr_core floorplan and layout notes (secti
      - 0.32 ns
      - final run 1 (before the ECOs)
    * - earliest change of the bus after ``lum_clk`` at the chip pins
-     - 2.666 ns
-     - 0.943 ns
-     - release 1.1, flat (Trevally-BLR board timing sheet)
+     - 2.858 ns
+     - 0.954 ns
+     - release 2.0, flat (Trevally-BLR board timing sheet)
    * - latest change of the bus after ``lum_clk`` at the chip pins
-     - 4.828 ns
-     - 2.108 ns
-     - release 1.1, flat (Trevally-BLR board timing sheet)
+     - 4.837 ns
+     - 2.032 ns
+     - release 2.0, flat (Trevally-BLR board timing sheet)
 
 The parent must define ``lum_clk`` as a clock generated from ``tcon_clk`` (divide by 1) on its ``lum_clk`` port and time the bus against it, as ``constraints/blr_chip_func.sdc`` does.
 The Liberty views give ``lum_clk`` as a plain output with one rising-edge arc from ``tcon_clk``.
@@ -287,7 +287,7 @@ The budgets live in the constraints, not in the Liberty views.
 * The LEF view holds no timing.
 * The chip budgets are in ``constraints/blr_chip_func.sdc`` and ``constraints/blr_chip_shift.sdc``.
 
-The block meets its budgets in both modes at all corners, with a worst setup slack of +0.691 ns and a worst hold slack of +0.027 ns over all its paths (release 1.1, against +0.709 ns and +0.043 ns in release 1.0).
+The block meets its budgets in both modes at all corners, with a worst setup slack of +0.783 ns and a worst hold slack of +0.055 ns over all its paths (release 2.0, against +0.691 ns and +0.027 ns in release 1.1).
 The figures at the chip pins for each interface are in the Trevally-BLR board timing sheet.
 
 Scan and test ports
@@ -337,11 +337,11 @@ The views hold no shift arcs, and shift and capture are timed flat (``make flat-
      - value
      - run
    * - scan flops in each chain
-     - 397 in chains 0 to 5, 396 in chains 6 and 7 (394 each in release 1.0)
-     - release 1.1 ECO
+     - 396 in chains 0 and 4, 397 in the others (397 in chains 0 to 5 and 396 in chains 6 and 7 in release 1.1)
+     - release 2.0
    * - checks of the scan shift simulation through all chains (``make check-scan``)
      - 39 passed
-     - release 1.1
+     - release 2.0
 
 The pads that carry scan are listed in the Trevally-BLR pad ring (section Scan), and the ports in the Trevally-BLR interface specification (section Ports).
 
@@ -381,20 +381,20 @@ The static drop budget is 3% per rail, shared as 1% for the parent's ring and st
      - value
      - run
    * - block power, workload bench (``test=workload``) at the typical corner
-     - 21.41 mW (21.22 mW in release 1.0)
-     - release 1.1
+     - 14.01 mW (21.41 mW in release 1.1)
+     - release 2.0
    * - window of the workload bench over which power is taken
      - 1.306 ms to 2.367 ms
-     - release 1.1
+     - release 2.0
    * - part of the block power in the clock
-     - 11.22 mW of 21.41 mW
-     - release 1.1
+     - 3.64 mW of 14.01 mW (11.22 mW of 21.41 mW in release 1.1)
+     - release 2.0
    * - block static drop, VDD / VSS, budget 2%
-     - 0.086% / 0.040%
-     - release 1.1
+     - 0.042% / 0.028%
+     - release 2.0
    * - chip static drop, VDD / VSS, budget 1%
-     - 0.117% / 0.114%
-     - release 1.1
+     - 0.077% / 0.075%
+     - release 2.0
    * - chip grid drop with 0.2 W assumed in the block, VDD / VSS
      - 0.84% / 0.89%
      - blr_chip supply grid
@@ -449,7 +449,7 @@ It stops if any input view is missing or empty, and ``CORE_VARIANT`` and ``HANDO
 ``MANIFEST.tsv`` at the top of the folder lists each file with its size and SHA-256.
 The readback first runs on a copy with the LEF cut in half and a chip SPEF with a net that the netlist lacks, and must fail there.
 It then checks the manifest, the LEF pins against the netlist ports, the GDS, the supply netlist, and timing of each level, mode and corner with its SPEF.
-In the clone of the release 1.0.1 run, ``make handoff`` wrote 20 views and passed all 14 reads, after the check had failed on the bad copy (record release_1_0_1), and the fast reads give hold as well as setup. The release 1.1 run built and read the views of release 1.1 (record release_1_1).
+In the clone of the release 1.0.1 run, ``make handoff`` wrote 20 views and passed all 14 reads, after the check had failed on the bad copy (record release_1_0_1), and the fast reads give hold as well as setup. The release 1.1 and 2.0 runs built and read the views of their releases (records release_1_1 and release_2_0).
 
 Release 1.1
 -----------
@@ -462,6 +462,18 @@ For a parent:
 * The Liberty views change by the new paths inside the block only. The worst slacks at the block pins are in the table above.
 * The GDS changes inside the block, including its Metal5 fill, which is spaced wider to keep the chip's Metal5 density at 57.23% against its 60% maximum.
 * The scan chains are three or two flops longer, and a tester's patterns must be regenerated.
+
+Release 2.0
+-----------
+
+Release 2.0 is a power release with the function of release 1.1, built the way release 1.0 was, with a new clock tree and layout (records power_1 and power_2).
+For a parent:
+
+* The outline, pins, macro places and pad ring are those of release 1.1. The signal pin shapes of the LEF equal those of release 1.1, compared shape by shape.
+* The block draws 14.01 mW on the workload instead of 21.41 mW, 3.64 mW of it in the clock network.
+* The insertion delay from the block pin is 0.28 ns longer at slow (2.384 ns), still within the 2.8 ns budget, and the chip's 2.863 ns from the pad is within 3.5 ns.
+* The Liberty views, SPEF and netlist change with the new layout. The worst slacks at the block pins are in the table above, and the luminance bus still trails ``lum_clk`` by more than 0.5 ns at the chip pins at both corners.
+* The scan chains hold the same 3,174 flops in a new order, and a tester's patterns must be regenerated.
 
 What the views do not cover
 ---------------------------

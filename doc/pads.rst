@@ -9,6 +9,7 @@ One table, ``flow/pad_ring.txt``, gives every pad's edge and centre.
 The chip's floorplan places the pads from it, and the block's pin placement puts each signal pin opposite its pad's centre, so every wire between a pad and the block crosses the channel straight.
 The grouping by edge follows the Trevally-BLR design review (R11 and R14).
 Release 1.1 changes nothing here: its ECO stays inside the block, and the chip's routed database comes out byte for byte as in release 1.0. Only the density of the fill changes, as given under Die and rings.
+Release 2.0 keeps the pad ring, the block's outline and its pins, and changes only the layout inside the block and the fill density.
 
 Pad cells
 ---------
@@ -328,6 +329,7 @@ The band of the bond pads, where Activ must keep 11.2 um from a pad (Pad.d1R), t
 That gives 36.2% Activ and 18.6% GatPoly over the die.
 
 The global densities of the chip, from the kit's density deck in sign-off, are below.
+Release 2.0 keeps the 0.7 um Metal5 fill spacing as the block's own setting.
 Release 1.1 changed the block and filled it again, with its Metal5 fill shapes 0.7 um apart instead of 0.5 um, because the chip's Metal5 stood 0.95 points under its maximum in release 1.0.
 The pad ring gives 28.5 of those 59.05 points and the block's own fill 17.5 (record blr_chip_metal5_1).
 
@@ -338,44 +340,54 @@ The pad ring gives 28.5 of those 59.05 points and the block's own fill 17.5 (rec
      - bounds
      - release 1.0
      - release 1.1
+     - release 2.0
    * - Activ
      - 35% to 55%
      - 36.24%
      - 36.24%
+     - 36.09%
    * - GatPoly
      - at least 15%
      - 18.60%
      - 18.58%
+     - 18.71%
    * - Metal1
      - 35% to 60%
      - 43.94%
      - 43.94%
+     - 43.93%
    * - Metal2
      - 35% to 60%
      - 42.55%
      - 42.49%
+     - 42.44%
    * - Metal3
      - 35% to 60%
      - 51.79%
      - 51.72%
+     - 51.99%
    * - Metal4
      - 35% to 60%
      - 56.10%
      - 55.99%
+     - 56.39%
    * - Metal5
      - 35% to 60%
      - 59.05%
      - 57.23%
+     - 57.87%
    * - TopMetal1
      - 25% to 70%
+     - 50.52%
      - 50.52%
      - 50.52%
    * - TopMetal2
      - 25% to 70%
      - 49.41%
      - 49.41%
+     - 49.41%
 
-Activ has 1.24 points above its minimum and no more to give, since the ECO can only take area from it.
+Activ has 1.09 points above its minimum in release 2.0, whose block has 8% less cell area than release 1.1's.
 
 Fill does lie under the bond pads, on two layers.
 A bond pad is solid metal from Metal2 to TopMetal2, so the kit's metal fill keeps those layers clear of it but fills Metal1 below it, about half of the pad's area.
@@ -386,8 +398,9 @@ Layout rules beyond sign-off
 ----------------------------
 
 The sign-off command runs the kit's deck without its extra rules on a design of more than 10,000 cells.
-We ran the whole deck once on the final chip GDS of release 1.0 (``run_drc.py`` with its default tables, 4 parts, extra rules on one thread, 95 minutes), which the design of release 1.0.1 reproduces.
-Every marker lies inside a kit cell.
+We ran the whole deck once on the final chip GDS of release 1.0 (``run_drc.py`` with its default tables, 4 parts, extra rules on one thread, 95 minutes), which the design of release 1.0.1 reproduces, and again on the final chip GDS of release 2.0 (93 minutes).
+Release 2.0 gave the same rules with the same number of markers as release 1.0, rule by rule; its markers were counted, not placed one by one.
+Every marker of release 1.0 lies inside a kit cell.
 
 .. list-table::
    :header-rows: 1

@@ -408,3 +408,33 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      -
      - ``power_2.rst``
+   * - power build 4, first run
+     - ``blr_core``
+     - ECO stage: port registers against the clock's mean, slow nets buffered at their driver, bus trail tuned both ways; output hold missed by 0.005 ns after a later repair buffered port nets
+     - +0.856 (sign-off)
+     - 0
+     - -0.005 (sign-off)
+     - 0
+     - 0
+     - 510,733
+     - ``power_2.rst``
+   * - power build 4, second run
+     - ``blr_core``, ``blr_chip``
+     - bus nets kept out of the later repairs: both levels SIGNOFF PASS, 14.01 mW, but chip hold +0.437 against +0.448
+     - +0.782 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 510,734
+     - ``power_2.rst``
+   * - power build 4, third run (release 2.0)
+     - ``blr_core``, ``blr_chip``
+     - every bus port buffer at least ``sg13g2_buf_2``: SIGNOFF PASS at both levels, 14.01 mW, chip setup +1.087 and hold +0.483
+     - +0.783 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 510,893
+     - ``power_2.rst``, ``release_2_0.rst``

@@ -156,7 +156,7 @@ The ECO stage now brings every output to 1.505 ns of trail on its extraction fro
 The bus cells then keep their masters to the end of the stage, since in the third build the later repair on placement estimates had upsized the ``lum_data[5]`` port buffer after its trail was set.
 
 The first run of this stage left output hold at -0.005 ns on ``lum_data[17]`` and -0.002 ns on ``lum_data[16]``, setup +0.856 ns and 14.01 mW.
-Its later repair had put an ``sg13g2_buf_8`` between eight port buffers and their ports (``wire12389`` on ``lum_data[17]``), which took 0.06 to 0.09 ns of trail from each, and the other outputs ended within 0.02 ns of the stage's figure.
+Eight outputs ended 0.06 to 0.09 ns below the stage's figure on an extraction of the final block, the others within 0.02 ns. On ``lum_data[17]``, the one we traced, the later repair on placement estimates had put an ``sg13g2_buf_8`` (``wire12389``) between the port buffer and the port.
 The bus nets are now kept out of that repair too, and the second run gave:
 
 .. code-block:: text
@@ -169,3 +169,17 @@ The bus nets are now kept out of that repair too, and the second run gave:
 
 ``lum_data[5]`` keeps 0.17 ns of hold, because after its clock buffer no smaller cell leaves it at or above the bound, and its setup is the block's worst.
 The bus setup is now above release 1.1's +0.691 ns on every output.
+
+The chip of that run passed sign-off with setup +1.092 ns, but its hold fell to +0.437 ns on ``lum_data[2]``, against +0.448 ns in release 1.1.
+From the block to flat chip timing an output gained 0.355 ns of hold where its port buffer was a ``sg13g2_buf_1`` (nine outputs, ``lum_data[2]`` among them) and 0.40 ns where it was a ``sg13g2_buf_2`` or ``_4``.
+The SDC loads every block output with 0.1 pF, more than the pad and the chip's wire, and the weakest buffer's delay is the one that this overstates most.
+A uniform higher bound would have cost ``lum_data[15]`` a delay cell and about 0.2 ns of the chip's setup, so the ECO stage now makes every luminance port buffer at least a ``sg13g2_buf_2`` before the bus is tuned (commit eb5172f).
+That third run of the stage added 15 delay cells and swapped 32 cells, and gave:
+
+.. code-block:: text
+
+   blr_core  setup +0.783 ns at slow, hold +0.055 ns at fast (sign-off slack, clocks and electrical checks)
+   blr_chip  setup +1.087 ns at slow (lum_data[15]), hold +0.483 ns at fast
+   flat timing 47 passed; bus 0.954 ns behind lum_clk at the fast corner's pins (release 1.1: 0.943 ns)
+
+Its whole sign-off runs and the project's checks are those of record release_2_0, which the clean-checkout run reproduced.

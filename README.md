@@ -6,63 +6,70 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 ![blr_core routed](runs/blr_core_final.png)
 
-`blr_core` routed (release 1.1): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
+`blr_core` routed (release 2.0, `make layout-image REPORT_ODB=6_final.odb`): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
-**Release 2.0, a power release, is in progress and not signed off. Release 1.1 remains the signed-off release.**
-Release 2.0 keeps the function of release 1.1 and its bench, with a new clock tree and layout that spend less power.
+**Release 2.0, a power release, is signed off at both levels.**
+It keeps the function, bench, outline, pins, macro places and pad ring of release 1.1, with a new netlist, clock tree and layout that spend less.
+`make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit 304947e rebuilt both levels, ran the sign-off command, every project check and the hand-off, and gave SIGNOFF PASS for `blr_core` and `blr_chip` in 2 hours 8 minutes; `signoff run --release` then passed on both levels in the same clone (record release_2_0).
+The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off.
+
 Its base is release 1.1's function built the release 1.0 way: the forced luminance change (`LUM_FORCE` at 0x0007, `ID` revision 2) is part of `rtl/`, `tb/` and `designs/`, the functional ECO stage stays at release 1.1's commit, and the block's Metal5 fill keeps the 0.7 um spacing that release 1.1 gave it.
 The merged base needed more global routing room around the field buffer (record blr_core_grt_3).
-Its power breakdown (record power_1) put 11.2 of its 21.7 mW in the clock network, 8.3 mW of it in an always-running tree of `sg13g2_buf_16`, so the power measures are in the clock tree alone and change no RTL: small buffers, gate clones at their registers, and buffers behind the clones that switch only while the gate is open (records power_1 and power_2).
+Its power breakdown (record power_1) put 11.2 of its 21.7 mW in the clock network, 8.3 mW of it in an always-running tree of `sg13g2_buf_16`, so the power measures are in the clock tree and the ECO stage, and change no RTL.
 
-| block power on the workload, typical corner | merged base (record power_1) | first power build | third power build (record power_2) |
-| --- | --- | --- | --- |
-| whole window, sign-off | 21.69 mW | 14.39 mW | 13.99 mW |
-| clock network | 11.22 mW | 4.02 mW | 3.64 mW |
-| sequential | 5.68 mW | 5.58 mW | 5.58 mW |
-| combinational | 2.37 mW | 2.39 mW | 2.35 mW |
-| SRAMs | 2.42 mW | 2.42 mW | 2.42 mW |
-| blank part of the window (engine running) | 29.79 mW | 20.43 mW | 20.06 mW |
-| active part of the window (lines 0 to 39) | 15.40 mW | 9.69 mW | 9.26 mW |
-| frame average (31 blank, 1,080 active lines) | 15.80 mW | 9.99 mW | 9.57 mW |
+| block power on the workload, typical corner | merged base (record power_1) | release 2.0 (record power_2) |
+| --- | --- | --- |
+| whole window, sign-off | 21.69 mW | 14.01 mW |
+| clock network | 11.22 mW | 3.64 mW |
+| sequential | 5.68 mW | 5.58 mW |
+| combinational | 2.37 mW | 2.37 mW |
+| SRAMs | 2.42 mW | 2.42 mW |
+| blank part of the window (engine running) | 29.79 mW | 20.06 mW (third build) |
+| active part of the window (lines 0 to 39) | 15.40 mW | 9.26 mW (third build) |
+| frame average (31 blank, 1,080 active lines) | 15.80 mW | 9.57 mW (third build) |
+| `blr_chip`, block and pads | 37.92 mW (release 1.1) | 30.53 mW |
 
-The third power build (the flow of commit 9637d16, built in a development tree from the clock tree step on) meets the 15.0 mW goal at 13.99 mW, 35% below release 1.1, with hold at +0.044 ns.
-Its sign-off run of `blr_core` still fails on four pins of two nets in the output stage with 1.12 to 1.13 ns of slew at slow against 1.0 ns, and on port skew (0.579 ns against 0.5 ns, the south-west luminance registers early), and the luminance bus setup is +0.587 ns against release 1.1's +0.691 ns (record power_2).
-Release 2.0 has no clean-checkout `make signoff` yet, so the figures in the targets table below are those of release 1.1.
+The parts of the window were measured with `make power-windows` on the third power build's netlist; release 2.0 differs from it only in the ECO stage and draws 0.02 mW more in the whole window.
 
-**Release 1.1: forced luminance, signed off at both levels.** Release 1.1 added `LUM_FORCE` as a functional ECO on the routed release 1.0 block (record blr_core_eco_force_1). `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit a6a9c64 rebuilt release 1.0 at both levels, applied the ECO and rebuilt the chip in 2 hours 16 minutes, exited 0 with the checkout unchanged, and gave SIGNOFF PASS for `blr_core`, `blr_chip`, `blr_core_eco` and `blr_chip_eco`, with every project check and the hand-off of release 1.1 passing (record release_1_1). `signoff run --release` passed on both ECO configurations. The sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off.
+| measure | what it gave | record |
+| --- | --- | --- |
+| tree buffer list `sg13g2_buf_2`, `_4`, `_8`, leaves sized to their clusters, no dummy loads, a `sg13g2_buf_16` at the pin | clock network from 11.2 to about 4 mW on the tree database | power_1, power_2 (first build) |
+| clock gate clones at their registers, direct drive up to 8 registers and 30 fF, else one `sg13g2_buf_2` per 8 registers behind the clone, which switches only while the gate is open | 14.39 mW in the first build (clusters of 16) | power_2 |
+| clusters of up to 24 registers within 200 um (224 clones instead of 367) | 13.99 mW in the third build | power_2 |
+| ECO stage: port registers against the clock's mean, slow nets buffered at their driver, bus trail tuned to 1.505 ns, port buffers at least `sg13g2_buf_2` | the third build's two sign-off failures gone, bus setup from +0.587 to +0.783 ns, 14.01 mW | power_2 |
+
+**Release 1.1: forced luminance, signed off at both levels.** Release 1.1 added `LUM_FORCE` as a functional ECO on the routed release 1.0 block (record blr_core_eco_force_1). `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit a6a9c64 rebuilt release 1.0 at both levels, applied the ECO and rebuilt the chip, and gave SIGNOFF PASS for all four configurations (record release_1_1).
 
 **Release 1.0.1** is the design of release 1.0; its `make signoff` from a clean checkout of commit da0d44a exited 0 at its own commit (record release_1_0_1).
 
 Open:
 
-- Release 2.0: a clean-checkout `make signoff` with SIGNOFF PASS at both levels and the power goal (`power_mw` at most 15.0 mW in `signoff/blr_core.toml`), `signoff run --release`, the kit's extra DRC rules on the final chip GDS, the board timing sheet, integration notes and pad ring figures of release 2.0.
-- Release 2.0 gives away setup on the luminance bus: the small-buffer tree from the root to the output registers has a higher ratio of slow to fast delay (about 2.8) than the delay cells that hold the bus behind `lum_clk` (2.65), so the bus setup at slow fell to +0.579 ns in the first power build and +0.587 ns in the third. Making that path `sg13g2_buf_16` again cost about 0.7 mW on the tree database (record power_2).
-- The third power build's `blr_core` sign-off fails on four pins of two output-stage nets (slew up to 1.131 ns at slow) and on port skew (0.579 ns, which the ECO stage's own extraction read as under 0.3 ns). Its chip fails on `levels` alone, draws 30.51 mW against 37.92 mW in release 1.1, and keeps hold (+0.448 ns) but not setup (+0.867 against +1.012 ns); insertion is 2.379 ns in the block and 2.858 ns from the pad, chip Metal5 57.87% (record power_2).
-- The merged base's own sign-off run failed the electrical check on one net (1.199 ns of slew against 1.0 ns at slow, record power_1); the power builds replace its tree and routing.
-- Both ECO stages route only the nets they touch, but the router still moves neighbours, each listed by the stages' wire digest.
+- Both ECO stages route only the nets they touch, but the router still moves neighbours, each listed by the stage's wire digest (196 nets in release 2.0).
+- The horizontal interpolator is still placed in two groups on either side of the field buffer; only routing room was added for it (record blr_core_grt_3).
+- The block SDC loads every output with 0.1 pF, more than the pad and chip wire, so the block's own hold figure on the luminance bus is about 0.40 ns under the chip's; the ECO stage keeps the bus port buffers at `sg13g2_buf_2` or larger so that this offset is the same on every output.
 - The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V); `make sso` shows it failing on a ring with one IOVDD pad instead (record blr_chip_pads_2).
 
 ## Targets
 
-Figures of release 1.1 come from the run of record release_1_1 at commit a6a9c64: the whole `signoff run` of each configuration with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run. Release 1.0 figures are given where the ECO moved them.
+Figures of release 2.0 come from the run of record release_2_0 at commit 304947e: the whole `signoff run` of each level with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run. Release 1.1 figures are given beside them where release 2.0 holds them as a floor.
 
-| target | requirement | measured, release 1.1 | run |
+| target | requirement | measured, release 2.0 | run |
 | --- | --- | --- | --- |
-| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | `blr_core` setup +0.691 ns (release 1.0: +0.709), `blr_chip` +1.012 ns (+1.028), worst over both modes | release 1.1, sign-off |
-| hold | fast corner, 50 ps uncertainty | `blr_core` +0.027 ns (+0.043), `blr_chip` +0.448 ns (+0.440) | release 1.1, sign-off |
-| modes | functional and scan shift with full scan | both timed at all corners; shift leaves `scan_en` free, so it also times capture (setup +3.374 ns, hold +0.027 ns); 8 chains of 396 to 397 flops, 39 shift checks passed | release 1.1, sign-off and `make check-scan` |
+| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | `blr_core` setup +0.783 ns (release 1.1: +0.691), `blr_chip` +1.087 ns (+1.012), worst over both modes | release 2.0, sign-off |
+| hold | fast corner, 50 ps uncertainty | `blr_core` +0.055 ns (+0.027), `blr_chip` +0.483 ns (+0.448) | release 2.0, sign-off |
+| power | `blr_core` at most 15.0 mW on the workload (goal of release 2.0) | 14.01 mW, clock network 3.64 mW (release 1.1: 21.41 mW) | release 2.0, sign-off `goals` |
+| modes | functional and scan shift with full scan | both timed at all corners; shift leaves `scan_en` free, so it also times capture (setup +4.060 ns, hold +0.055 ns); 8 chains of 396 to 397 flops, 39 shift checks passed | release 2.0, sign-off and `make check-scan` |
 | field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
 | line latency | at most 9 cycles | 7 cycles on every checked line, forced lines included | bench `test=workload`, `test=lines`, `test=force` |
-| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.545 ns at slow and 1.155 ns at fast from the chip's `tcon_clk` pad (2.533 and 1.149), flat on both final netlists and parasitics; block 2.106 ns at slow | release 1.1, `make check-insertion-chip`, `make check-insertion` |
-| utilization | die sized for 53% at RTL freeze | 53.00% of the core with placed cells and SRAMs, on the placed release 1.0 block that the ECO keeps | release 1.1, `make check-utilization` |
-| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.086% (VDD) at 21.41 mW on the workload; chip 0.117% | release 1.1, sign-off |
-| package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS, clock pad eighth of the south edge; unchanged in release 1.1 | Trevally-BLR pad ring |
+| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.863 ns at slow and 1.202 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block 2.384 ns at slow (release 1.1: 2.545 and 2.106 ns) | release 2.0, `make check-insertion-chip`, `make check-insertion` |
+| utilization | die sized for 53% at RTL freeze | 53.22% of the core with placed cells and SRAMs | release 2.0, `make check-utilization` |
+| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.042% (VDD) at 14.01 mW on the workload; chip 0.077% | release 2.0, sign-off |
+| package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS, clock pad eighth of the south edge; unchanged since release 1.0 | Trevally-BLR pad ring |
 | edges | TCON south and south end of east, zone north, SPI, reset and test west, supplies on all four | as required, with the east edge full of luminance pads and I/O supply pads; switching estimate 0.18 V worst pad against 0.33 V | Trevally-BLR pad ring, `make sso` |
-| size | about 31,000 cells, lanes 6 to 10 | 30,710 cells at synthesis of release 1.1 with 8 lanes (30,628 in release 1.0); 555,538 um2 of cells routed | release 1.1 |
-| layers | signals on Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 at both levels | release 1.1, sign-off |
-| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density Activ 36.24%, GatPoly 18.58%, Metal5 57.23% (59.05% in release 1.0, maximum 60%) | release 1.1, sign-off |
-| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data changes 0.943 ns after `lum_clk` at the earliest; figures in the board timing sheet | release 1.1, `make flat-timing` |
-| ECO | new cells in free sites, start cells kept, only touched nets routed | 171 cells added, 0 moved, resized or removed; 284 nets touched and routed, 492 nets with a different wire in sign-off's count | release 1.1, sign-off `frozen` |
+| size | about 31,000 cells, lanes 6 to 10 | 30,710 cells at synthesis with 8 lanes; 510,893 um2 of cells routed (release 1.1: 555,538 um2) | release 2.0 |
+| layers | signals on Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 at both levels | release 2.0, sign-off |
+| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density Activ 36.09%, GatPoly 18.71%, Metal5 57.87% (maximum 60%, aim 58%); the kit's extra rules, which sign-off leaves out at this size, give the same rules and counts as on release 1.0, whose markers lie inside kit cells (Trevally-BLR pad ring) | release 2.0, sign-off and `run_drc.py` on the chip GDS |
+| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data changes 0.954 ns after `lum_clk` at the earliest (release 1.1: 0.943 ns); figures in the board timing sheet | release 2.0, `make flat-timing` |
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
 
