@@ -227,7 +227,7 @@ signoff-chip: release-chip signoff-core
 
 signoff-scripts: signoff-chip
 	$(MAKE) --no-print-directory -j 1 -k check-scan check-xreset check-insertion check-insertion-chip \
-	  check-utilization check-tm2 sso flat-timing check-board-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  check-utilization check-spares check-tm2 sso flat-timing check-board-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  INSERTION_SPEF=$(FLOW_RESULTS)/6_final.spef || echo checks >> $(SIGNOFF_FAILED)
 
 # PARTS OF THE FLOW BY LEVEL AND CHECK

@@ -25,14 +25,19 @@ set_case_analysis 1 [get_ports test_mode]
 # ELECTRICAL
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
-set_load 0.1 [all_outputs]
 
-set data_inputs [get_ports {tcon_line_start tcon_frame_start zone_valid zone_data[*] spi_cs_n spi_mosi rst_n test_mode scan_en}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
+# Loads and drivers in place of the pads and chip wiring, from the chip's extraction.
+source [file join [file dirname [info script]] blr_core_ports.tcl]
+dict for {port load} $port_load_pf {
+  set_load $load [get_ports $port]
+}
 
 # Timing views are written without a driver on the clock ports, because the model would add its delay to every arc.
-if {![info exists ::timing_view] || !$::timing_view} {
-  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {tcon_clk zone_clk spi_sclk}]
+set clock_ports {tcon_clk zone_clk spi_sclk}
+dict for {port cell} $port_driver {
+  if {$port ni $clock_ports || ![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell $cell -pin X [get_ports $port]
+  }
 }
 
 # SCAN CHAINS

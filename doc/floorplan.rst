@@ -105,6 +105,70 @@ Chain i starts on ``zone_data[i]`` with registers of the zone clock domain, runs
 The SPI registers stay together behind at least one core register, so a chain never joins the zone and SPI domains directly, and the one falling-edge register comes first in its group.
 The scan enable of every chain is ``scan_en``.
 
+Spare cells
+-----------
+
+From release 2.1 the base layers carry spare cells, so that a small fix to the function can be made in the metal layers alone.
+The flow adds them right after the rows are cut around the halos (``flow/blr_core/spare_cells.tcl``, ``POST_TAPCELL_TCL``), from the plan in ``flow/blr_core/spare_plan.txt``, so they are fixed before global placement and the placer works around them.
+
+We size the mix from the fixes that this design is likely to need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - cells it takes
+   * - a new CSR register bit with reset, and its read-back bit
+     - one scan flop (reset tie lifted onto the core reset), one ``mux2`` for the load enable, one ``nor2`` or ``nand2`` on an existing address decode, one ``a22oi`` into the read-back OR and one inverter
+   * - a status flag set in the output stage or engine control and cleared by a write
+     - one scan flop, one ``a21oi`` and one inverter for set and hold, one ``nand2`` for the clear decode, and the read-back as above
+   * - an extra term in a load or valid condition, or its polarity
+     - one ``nand2`` or ``nor2`` with an inverter, an ``a21oi`` or ``o21ai``, or an ``xor2``, and a ``buf_2`` or ``buf_4`` where the new term's net is long
+
+Two mixes follow from that.
+A common group has one ``sg13g2_sdfrbpq_1`` (the design's own scan flop with reset), one each of ``inv_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``mux2_1`` and ``buf_2``, and two tie cells, 9 cells and 36 um of row.
+A control group takes a register fix with its read-back and a new gated register group: two scan flops, two ``inv_1``, two ``nand2_1``, one each of ``nor2_1``, ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4`` and ``slgcp_1``, and four tie cells, 18 cells in two rows of up to 45 um.
+
+* Every input of a spare is tied. A group's ``sg13g2_tiehi`` takes the flops' reset pins and fills up to eight loads with gate inputs, and ``sg13g2_tielo`` cells take the rest and the flops' data pins, eight loads each, so no tie net passes the Liberty fanout limit. A fix lifts a tie with a metal edit.
+* Gate outputs are left open.
+* Spare flops are clocked from the ``tcon_clk`` root, ahead of every clock gate, so the tree builder gives them leaves of the ungated tree and a fix finds a clock already there. The scan stitching picks them up like any other scan flop, so shift tests them and full scan holds.
+* Cells are named ``spare_gNN_KINDk``, for example ``spare_g07_nand20``, and tie nets ``spare_gNN_tie_hi0`` and ``spare_gNN_tie_loK``.
+
+Control groups go first, two below the tap memory (CSR and SPI bridge, whose cells the placer put around (593, 1183) um in release 2.0), two at the centre of the lane region between the second SRAMs of each stack (engine control), and one on each side of the field buffer (interpolators and output stage).
+Common groups then cover the rest by a greedy cover of sample points on the free rows, every fifth row and every 25 um: each group goes where it reaches the most points still out of reach, until every point lies within 150 um of a group's centre.
+That distance keeps a fix's new wire well under a millimetre.
+Groups keep 15 um from the core edge and stay out of the halos and out of the mouth of each channel between two halos of a stack, 50 um either side of its open end, where the bank registers' wires leave.
+The standard cell area is split by the halos into the lane region, four bank channels, the north strip and the two regions beside the field buffer, and each needs its own groups, so the cover takes 38 common groups where an open area of the same size would take about 25.
+That gives 44 groups and 450 cells, 1.5% of the 30,710 cells of synthesis against the usual 1%, and 50 spare flops.
+
+Every spare is placed ``FIXED``.
+Gates, tie cells and tie nets are also ``dont_touch``, so no repair, resize, buffering or ECO step changes them.
+Spare flops cannot be: a spare flop's scan input hangs on a register output that the design also uses, and the resizer stopped (RSZ-3006) rather than buffer such a net with a ``dont_touch`` load in the first run with spares.
+They keep their fixed place, no step in the flow selects them for sizing, and the spare check compares their masters and places at the end.
+The supplies of the spares are joined in the same script, because the grid's global connections skip ``dont_touch`` instances.
+
+Every flow step that selects cells by master or function was read for the spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does with spares
+   * - clock gate cloning (``cts_pre.tcl``)
+     - skips ``spare_*``, since a spare gate has no loads and is fixed
+   * - scan stitching (``scan_stitch.tcl``)
+     - stitches the spare flops with the others, by place
+   * - repairs in every stage and the ECO stage
+     - leave ``dont_touch`` spares alone; spare flops sit on no timing path of the functional mode
+   * - leaf slew fix (``cts_post.tcl``)
+     - looks only at clock nets, which no spare gate drives
+   * - port register and bus steps of the ECO stage
+     - trace from the ports, so reach no spare; spare flops count in the mean register arrival, as in sign-off
+   * - clock power report (``clock_power.tcl``)
+     - skips ``spare_*`` gates
+   * - floorplan and scan checks, scan shift simulation
+     - count spare flops as scan registers in their chains
+
 Clock tree
 ----------
 

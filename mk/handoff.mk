@@ -33,6 +33,7 @@ handoff-views:
 	cp $(HANDOFF_CORE_GDS) $(HANDOFF_DIR)/blr_core/blr_core.gds
 	cp $(CORE_VIEWS)/blr_core.lef $(HANDOFF_CORE_LIBS) $(HANDOFF_DIR)/blr_core
 	cp $(HANDOFF_CHIP_GDS) $(HANDOFF_DIR)/blr_chip/blr_chip.gds
+	$(MAKE) --no-print-directory spare-list SPARE_ODB=$(HANDOFF_CORE_ODB) SPARE_LIST=$(HANDOFF_DIR)/blr_core/blr_core_spares.tsv
 	$(call chip_step,env $(HANDOFF_VIEWS_ENV) HANDOFF_ODB=$(HANDOFF_CORE_ODB) HANDOFF_OUT=$(HANDOFF_DIR)/blr_core \
 	  openroad -threads $(HANDOFF_THREADS) -no_init -exit scripts/handoff_views.tcl,$(HANDOFF_WORK)/views_blr_core.log)
 	$(call chip_step,env $(HANDOFF_VIEWS_ENV) HANDOFF_ODB=$(HANDOFF_CHIP_ODB) HANDOFF_OUT=$(HANDOFF_DIR)/blr_chip \

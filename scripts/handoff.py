@@ -45,7 +45,7 @@ def rc_corners(arguments):
 
 def expected_files(arguments):
     corners = rc_corners(arguments)
-    core = ["blr_core.gds", "blr_core.lef", "blr_core.v", "blr_core.pg.v"]
+    core = ["blr_core.gds", "blr_core.lef", "blr_core.v", "blr_core.pg.v", "blr_core_spares.tsv"]
     core += [f"blr_core_{corner}.lib" for corner in LIBRARIES]
     chip = ["blr_chip.gds", "blr_chip.v", "blr_chip.pg.v"]
     files = [f"blr_core/{name}" for name in core] + [f"blr_chip/{name}" for name in chip]

@@ -31,6 +31,8 @@ set status [catch {
   set left_out_area 0.0
   set cells 0
   set srams 0
+  set spare_area 0.0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $square_um}]
@@ -44,6 +46,10 @@ set status [catch {
     } else {
       set cell_area [expr {$cell_area + $area}]
       incr cells
+      if {[string match "spare_*" [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+      }
     }
   }
 
@@ -56,6 +62,8 @@ set status [catch {
   puts [format "utilization: %-22s %8d %12.0f um2" "SRAMs" $srams $sram_area]
   puts [format "utilization: %-22s %8s %12.0f um2" "fill, decap and taps" "" $left_out_area]
   puts [format "utilization: %-22s %8s %12.0f um2" "core" "" $core_area]
+  puts [format "utilization: %-22s %8d %12.0f um2, %.2f%% without them" "spares among the cells" $spares $spare_area \
+    [expr {100.0 * ($cell_area - $spare_area + $sram_area) / $core_area}]]
   verdict utilization [expr {$cells > 0 && $utilization <= $bound}] \
     [format "%.2f%% of the core, bound %.2f%%" $utilization $bound]
 } message]

@@ -22,11 +22,29 @@ sdc = ["constraints/blr_core_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/blr_core_shift.sdc"]
+# Port loads and drivers follow the table that the SDCs read (constraints/blr_core_ports.tcl), taken from the
+# chip's extraction. "*" holds the smallest load and the entries below the larger ones. Every input's driver is
+# named below, because with a driver on "*" the check held every port to that one, whatever a later entry gave.
 [[timing.port]]
 name = "*"
-driver = "sg13g2_buf_2"
-load_ff = 100
+load_ff = 53
 against = "pin"
+
+[[timing.port]]
+name = ["lum_data[0]", "lum_data[7]", "lum_data[8]", "lum_data[19]"]
+load_ff = 55
+
+[[timing.port]]
+name = ["lum_data[9]", "lum_data[10]", "lum_data[11]", "lum_data[12]", "lum_data[13]", "lum_data[14]", "lum_data[15]", "lum_data[16]", "lum_data[17]", "lum_data[18]", "spi_miso"]
+load_ff = 54
+
+[[timing.port]]
+name = ["tcon_clk", "tcon_line_start", "tcon_frame_start", "zone_clk", "zone_valid", "zone_data*", "spi_cs_n", "spi_mosi", "rst_n", "scan_en"]
+driver = "sg13g2_buf_1"
+
+[[timing.port]]
+name = ["spi_sclk", "test_mode"]
+driver = "sg13g2_buf_2"
 
 [[timing.port]]
 name = ["tcon_line_start", "tcon_frame_start"]

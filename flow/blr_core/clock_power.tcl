@@ -75,7 +75,7 @@ proc follow_branch {net activity} {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match "sg13g2_slgcp_*" [[$inst getMaster] getName]]} {
+  if {[string match "sg13g2_slgcp_*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
     set key [activity_key [sta::find_pin "[$inst getName]/GCLK"]]
     if {![info exists ::so::activity($key)]} {
       regsub {_clone[0-9]+(\.[A-Z]+)$} $key {\1} key

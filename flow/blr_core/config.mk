@@ -55,6 +55,7 @@ export POST_FLOORPLAN_TCL   = $(BLOCK_DIR)/scan_replace.tcl
 export IO_CONSTRAINTS       = $(BLOCK_DIR)/io_pins.tcl
 export MACRO_PLACEMENT_TCL  = $(BLOCK_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(BLOCK_DIR)/macro_halos.tcl
+export POST_TAPCELL_TCL     = $(BLOCK_DIR)/spare_cells.tcl
 export PDN_TCL              = $(BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5

@@ -70,10 +70,11 @@ proc split_cluster {sinks limits wire_cap} {
     [split_cluster [lrange $sorted $half end] $limits $wire_cap]]
 }
 
+# Spare gates have their inputs tied and no loads, so they are left out.
 set ::direct_nets {}
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match "sg13g2_slgcp_*" [[$inst getMaster] getName]]} {
+  if {[string match "sg13g2_slgcp_*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
     lappend gates $inst
   }
 }

@@ -135,12 +135,11 @@ proc restore_filler_cells {block fillers} {
 # port buffer, three at most. An output past the bound then takes, one at a
 # time, whichever smaller delay cell or larger port buffer leaves it least
 # above the bound, until none keeps it there.
-# Every port buffer is at least a sg13g2_buf_2. The SDC loads each port with
-# 0.1 pF, more than the pad and chip wire that the port drives, and a
-# sg13g2_buf_1 is the most sensitive to it. In the second tuned build the
-# outputs behind a sg13g2_buf_1 gained 0.355 ns of hold from the block to
-# flat chip timing, the others 0.40 ns, and lum_data[2] fell to +0.437 ns at
-# the chip.
+# Release 2.0 made every port buffer at least a sg13g2_buf_2, because its
+# SDC loaded each port with 0.1 pF and overstated the load most for the
+# weakest buffer. The ports now carry the chip's own loads, so a
+# sg13g2_buf_1 is tuned like any other and is only a step of the larger
+# port buffers.
 proc lum_trail {block name clock_pin} {
   foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -184,7 +183,7 @@ proc trail_lum_bus {block bound} {
   }
   set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set smaller {sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
-  set larger {sg13g2_buf_2 sg13g2_buf_4}
+  set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
   set added 0
   set swapped 0
   foreach bterm [$block getBTerms] {
@@ -196,12 +195,6 @@ proc trail_lum_bus {block bound} {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
-    }
-
-    # Port buffer
-    if {[[$driver getMaster] getName] == "sg13g2_buf_1"} {
-      replace_cell [$driver getName] sg13g2_buf_2
-      incr swapped
     }
 
     # Short outputs
@@ -270,8 +263,8 @@ proc trail_lum_bus {block bound} {
 # The bus cells keep their masters, and the bus nets their cells, through
 # the later repairs on placement estimates. In the third small-buffer build
 # those repairs upsized a port buffer after the trail was set, and in the
-# first tuned build they put a sg13g2_buf_8 between some port buffers and
-# their ports, which took up to 0.09 ns of trail from eight outputs.
+# first tuned build they put a sg13g2_buf_8 between the port buffer of
+# lum_data[17] and its port, the one output of that build that was traced.
 proc hold_lum_bus {block flag} {
   set names {}
   set nets {}

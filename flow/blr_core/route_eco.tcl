@@ -47,12 +47,15 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_shift_hold $eco_hold_margin
 
 # LUMINANCE BUS
-# The bus keeps out of repair (flow SDC). The output with the least trail in
-# the third small-buffer build read 0.012 ns less in sign-off than on this
-# extraction and held 0.051 ns of hold there at 1.487 ns, so 1.505 ns here
-# leaves it about 0.06 ns. The bus cells and nets are then left alone until
-# the end of the stage.
-trail_lum_bus $block 1.505
+# The bus keeps out of repair (flow SDC). Release 2.0 tuned every output to
+# 1.505 ns on this extraction with 0.1 pF on each port, and its earliest
+# output then trailed lum_clk by 0.954 ns at the chip pins. On release 2.0's
+# final block the chip's loads read 0.040 ns more trail behind a sg13g2_buf_2
+# and 0.055 ns more behind a sg13g2_buf_4, since the lum_clk port buffer, a
+# sg13g2_buf_1, gains most from the lighter load. The earliest outputs sat
+# behind sg13g2_buf_2, so 1.545 ns keeps the chip's trail where it was. The
+# bus cells and nets are then left alone until the end of the stage.
+trail_lum_bus $block 1.545
 global_connect
 utl::info FLW 963 "[hold_lum_bus $block 1] luminance bus cells and their nets kept out of the repairs below."
 
