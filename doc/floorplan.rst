@@ -135,11 +135,14 @@ A control group takes a register fix with its read-back and a new gated register
 * Cells are named ``spare_gNN_KINDk``, for example ``spare_g07_nand20``, and tie nets ``spare_gNN_tie_hi0`` and ``spare_gNN_tie_loK``.
 
 Control groups go first, two below the tap memory (CSR and SPI bridge, whose cells the placer put around (593, 1183) um in release 2.0), two at the centre of the lane region between the second SRAMs of each stack (engine control), and one on each side of the field buffer (interpolators and output stage).
-Common groups then cover the rest by a greedy cover of sample points on the free rows, every fifth row and every 25 um: each group goes where it reaches the most points still out of reach, until every point lies within 150 um of a group's centre.
+Common groups then cover the rest by a greedy cover of sample points on the free rows, every fifth row and every 25 um: each group goes where it reaches the most points still out of reach, until every sample lies within 134 um of a group's centre.
+Any point of a row lies within 16 um of a sample, so every place where a cell can stand is then within 150 um of a group.
+In the first run with spares the cover stopped at 150 um on the samples themselves, and the spare check found 42 cells between 150 and 158 um from a group.
 That distance keeps a fix's new wire well under a millimetre.
 Groups keep 15 um from the core edge and stay out of the halos and out of the mouth of each channel between two halos of a stack, 50 um either side of its open end, where the bank registers' wires leave.
-The standard cell area is split by the halos into the lane region, four bank channels, the north strip and the two regions beside the field buffer, and each needs its own groups, so the cover takes 38 common groups where an open area of the same size would take about 25.
-That gives 44 groups and 450 cells, 1.5% of the 30,710 cells of synthesis against the usual 1%, and 50 spare flops.
+The standard cell area is split by the halos into the lane region, four bank channels, the north strip and the two regions beside the field buffer, and each needs its own groups, so the cover takes 43 common groups where an open area of the same size would take about 25.
+That gives 49 groups and 495 cells, 1.6% of the 30,710 cells of synthesis against the usual 1%, and 55 spare flops.
+We keep the 150 um rather than fewer groups, because the channels and strips are where a fix would otherwise need the longest new wires.
 
 Every spare is placed ``FIXED``.
 Gates, tie cells and tie nets are also ``dont_touch``, so no repair, resize, buffering or ECO step changes them.

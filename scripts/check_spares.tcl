@@ -266,7 +266,10 @@ set status [catch {
   foreach inst $spares {
     set name [$inst getName]
     verdict firm [expr {[$inst getPlacementStatus] == "FIRM"}] "$name is [$inst getPlacementStatus], not FIRM"
-    verdict dont_touch [$inst isDoNotTouch] "$name is not dont_touch"
+    # Spare flops are left without dont_touch on purpose, since their scan inputs share nets with the design.
+    if {[[$inst getMaster] findMTerm SCD] == "NULL"} {
+      verdict dont_touch [$inst isDoNotTouch] "$name is not dont_touch"
+    }
   }
   if {[dict size $start_places] == 0} {
     puts "check_spares: SKIP place, no floorplan database given in SPARE_START_ODB"

@@ -150,6 +150,8 @@ if {$::env(FLAT_MODE) == "func"} {
     foreach end $ends {
       set lag [expr {([sta::PathEnd_data_arrival_time $end] - [sta::PathEnd_target_clk_delay $end]) * $ns}]
       puts [format "flat lag %s %s %.4f" $name [get_full_name [get_property $end endpoint]] $lag]
+      puts [format "flat bus %s %s %.4f" [expr {$min_max == "min" ? "hold" : "setup"}] \
+              [get_full_name [get_property $end endpoint]] [expr {[get_property $end slack] * 1.0}]]
     }
   }
 } else {

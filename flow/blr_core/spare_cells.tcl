@@ -362,11 +362,12 @@ foreach area $areas {
 }
 
 # Common groups by greedy cover. Each group goes to the candidate place that
-# reaches the most samples still out of reach of every group, with a radius
-# 20 um short of the reach, so that the points between samples and a group's
-# offset from its candidate stay covered.
+# reaches the most samples still out of reach. A point of a row lies within
+# 16 um of its nearest sample (half of five rows and of 25 um), so a sample
+# counts as reached within 16 um less than the reach, and every point of the
+# free rows then lies within the reach of a group's centre.
 set reach [to_dbu $reach_um]
-set radius [expr {$reach - [to_dbu 12]}]
+set radius [expr {$reach - [to_dbu 16]}]
 set candidates {}
 foreach sample $samples {
   lassign $sample x y
@@ -410,7 +411,7 @@ proc out_of_reach {samples reach} {
   return $missed
 }
 
-set missed [out_of_reach $samples $reach]
+set missed [out_of_reach $samples $radius]
 while {[dict size $missed] > 0} {
   set best -1
   set best_count 0
@@ -433,7 +434,7 @@ while {[dict size $missed] > 0} {
     utl::error FLW 1020 "No spare group place reaches ([expr {$x / $dbu}], [expr {$y / $dbu}]) um."
   }
   add_group common cover {*}[lindex $candidates $best]
-  set missed [out_of_reach $samples $reach]
+  set missed [out_of_reach $samples $radius]
 }
 
 # CELLS
