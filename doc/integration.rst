@@ -223,7 +223,10 @@ Port budgets
 
 Budgets are in ns, minimum to maximum input or output delay, from the edge of the port's clock at the clock pin of the level.
 The chip budgets are the board's (Trevally-BLR board timing sheet), and the block budgets add the delays of the ``blr_chip`` pads and wiring to them.
-The block constraints drive each input with a ``sg13g2_buf_2`` and load each output with 100 fF.
+The block constraints take each port's load and driver from the chip (``constraints/blr_core_ports.tcl``, written by ``make port-loads`` from the sign-off extraction of the release 2.0 chip).
+An output carries its chip wire and the ``c2p`` pin of its pad, the larger of the slow and fast corner each, plus 10%, which is 53 to 55 fF.
+An input is driven by the kit buffer whose output slew brackets the pad's ``p2c`` slew at its load: ``sg13g2_buf_1`` for most inputs, whose rise is slower and fall faster than the pad's, and ``sg13g2_buf_2`` for ``spi_sclk`` and ``test_mode``, whose heavier block loads make even a ``sg13g2_buf_2`` slower than the pad on both edges.
+Release 2.0 and earlier loaded every output with 100 fF and drove every input with a ``sg13g2_buf_2``.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +477,60 @@ For a parent:
 * The insertion delay from the block pin is 0.28 ns longer at slow (2.384 ns), still within the 2.8 ns budget, and the chip's 2.863 ns from the pad is within 3.5 ns.
 * The Liberty views, SPEF and netlist change with the new layout. The worst slacks at the block pins are in the table above, and the luminance bus still trails ``lum_clk`` by more than 0.5 ns at the chip pins at both corners.
 * The scan chains hold the same 3,174 flops in a new order, and a tester's patterns must be regenerated.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 2.1 the block carries 495 spare cells in 49 groups, placed by the plan in the blr_core floorplan and layout notes (section Spare cells).
+``make handoff`` writes their list as ``blr_core_spares.tsv``: name, master, group, mix, place, orientation, the tie net of every input, and for each spare flop its scan chain and position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group mix
+     - groups
+     - cells of each group
+   * - common
+     - 43
+     - ``sg13g2_sdfrbpq_1``, ``inv_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``mux2_1``, ``buf_2``, one ``tiehi``, one ``tielo``
+   * - control
+     - 6 (two below the tap memory, two in the lane region, one each side of the field buffer)
+     - two ``sg13g2_sdfrbpq_1``, two ``inv_1``, two ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``a22oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4``, ``slgcp_1``, one ``tiehi``, three ``tielo``
+
+Every spare input is tied to a tie cell of its own group, and gate outputs are open.
+Spare flops are clocked by the ungated ``tcon_clk`` tree, their resets are tied inactive, and each sits in one of the eight scan chains, so a tester's patterns include them.
+
+A metal-only fix keeps every cell's master and place, the spares included, and changes only Metal1 to Metal5 and the vias between them.
+The diffusion, poly, implant and contact layers, the TopMetal1 grid, the pins and the outline stay as they are, so the fix needs new masks only for the metal and via layers.
+The fix is made as a script on the routed database of release 2.1, like the block's ECO stage: it takes each spare input that the fix needs off its tie net, connects the spare's pins to the design's nets, and routes only the touched nets again.
+A flop that needs its reset lifts the ``RESET_B`` tie onto the synchronized core reset, and a new gated group uses the spare ``slgcp_1`` with its ``CLK`` tie lifted onto a branch of the tree.
+The RTL and bench change as patches in ``eco/`` applied to a copy, and the fix's own sign-off configuration proves the result against the patched RTL.
+
+The fix's configuration holds the base with a ``[frozen]`` table against release 2.1's final database:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/blr_core/results/ihp-sg13g2/blr_core/base/6_final.odb"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   reason = "metal-only fix on the spare cells of release 2.1"
+
+The table has no ``except``.
+``base_layers`` demands the same cells in the same places, so it fails on any spare that was moved, resized or removed, which is what a metal-only fix must never do.
+An ``except`` that matches no change fails, and one on ``spare_*`` would hide exactly such a spare, because the command applies the list to every kept item.
+The logical items (``netlist``, ``logic``, ``clock_tree``) are left out of ``keep``, because the fix rewires spares and the design's nets around them; the ``equiv`` and ``rtl`` checks against the patched RTL judge that part.
+This reading of the table follows the sign-off command's help (section frozen); no fix has been made on this base yet.
+
+Release 2.1
+-----------
+
+Release 2.1 is the base-layer revision of release 2.0 with spare cells, and the block's port loads taken from the chip (record release_2_1).
+For a parent:
+
+* The outline, pins, macro places and pad ring are those of release 2.0.
+* The block's constraints load its outputs with 53 to 55 fF and drive its inputs with ``sg13g2_buf_1`` or ``sg13g2_buf_2``, as above. The budgets are unchanged.
+* The scan chains hold 55 spare flops besides the design's 3,174, and a tester's patterns must be regenerated.
+* The Liberty views, SPEF and netlist change with the new layout.
 
 What the views do not cover
 ---------------------------

@@ -627,21 +627,19 @@ def patterns(ports, groups):
 def print_toml(traced):
     strength = {buffer: rank for rank, buffer in enumerate(BUFFERS)}
     smallest = min(traced[port]["load_ff"] for port in OUTPUTS)
-    strongest = max((traced[port]["driver"] for port in INPUTS), key=strength.get)
     entries = []
     for load in sorted({traced[port]["load_ff"] for port in OUTPUTS} - {smallest}, reverse=True):
         ports = [port for port in OUTPUTS if traced[port]["load_ff"] == load]
         entries.append((patterns(ports, OUTPUT_GROUPS), "load_ff", load))
-    for driver in sorted({traced[port]["driver"] for port in INPUTS} - {strongest}, key=strength.get):
+    for driver in sorted({traced[port]["driver"] for port in INPUTS}, key=strength.get):
         ports = [port for port in INPUTS if traced[port]["driver"] == driver]
         entries.append((patterns(ports, INPUT_GROUPS), "driver", f'"{driver}"'))
 
-    # The first entry that gives a key binds, and a driver cannot tighten after "*", so the named entries come first.
-    print()
+    # A driver on "*" would bind every input whatever a later entry gives, so each input's driver is named.
+    print(f'\n[[timing.port]]\nname = "*"\nload_ff = {smallest}\nagainst = "pin"')
     for names, key, value in entries:
         quoted = ", ".join(f'"{name}"' for name in names)
-        print(f"[[timing.port]]\nname = [{quoted}]\n{key} = {value}\n")
-    print(f'[[timing.port]]\nname = "*"\ndriver = "{strongest}"\nload_ff = {smallest}\nagainst = "pin"')
+        print(f"\n[[timing.port]]\nname = [{quoted}]\n{key} = {value}")
 
 
 def main():

@@ -36,6 +36,10 @@ foreach pin [get_pins -hierarchical *] {
   if {[info exists ::so::activity($key)]} {
     sta::set_power_pin_activity $pin {*}$::so::activity($key)
     incr annotated
+  } elseif {[string match "spare_*" [get_full_name $pin]] && [get_property $pin lib_pin_name] != "CLK"} {
+    # Spare pins are tied or open, so they never switch.
+    sta::set_power_pin_activity $pin 0 0
+    incr annotated
   } else {
     incr missing
   }
@@ -106,6 +110,39 @@ foreach master [lsort [dict keys $groups]] {
       [llength [get_cells -filter "ref_name == $master" *]]]
   }
 }
+
+# SPARES
+# Their own power, and each spare flop's share of the leaf buffer that clocks it.
+set spare_power 0.0
+set flop_power 0.0
+set leaf_power 0.0
+set flops 0
+foreach inst [get_cells -quiet spare_*] {
+  set total [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
+  set spare_power [expr {$spare_power + $total}]
+  set spare [$block findInst [get_full_name $inst]]
+  if {[[$spare getMaster] findMTerm SCD] == "NULL"} {
+    continue
+  }
+  set flop_power [expr {$flop_power + $total}]
+  incr flops
+  set net [[$spare findITerm CLK] getNet]
+  set leaf ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$leaf != ""} {
+    set leaf_total [lindex [sta::instance_power [get_cells [$leaf getName]] [sta::cmd_scene]] 3]
+    set leaf_power [expr {$leaf_power + $leaf_total / $loads}]
+  }
+}
+puts [format "clock_power: spares %.3f mW, of which %d flops %.3f mW, and their share of leaf buffers %.3f mW" \
+  [expr {$spare_power * 1e3}] $flops [expr {$flop_power * 1e3}] [expr {$leaf_power * 1e3}]]
 
 # CLOCK PIN SLEW
 # Placement parasitics at the typical corner, worst first.
