@@ -66,6 +66,16 @@ utl::info FLW 963 "[hold_lum_bus $block 1] luminance bus cells and their nets ke
 estimate_parasitics -placement
 repair_design -slew_margin 35 -cap_margin 25 -verbose
 
+# HOLD AFTER THE LATE REPAIR
+# That repair may size up a register, and in the first build of release 2.1
+# it took u_vinterp/read_returning to sg13g2_sdfrbpq_2 and left a lane
+# register's scan input behind a gate clone 2 ps short of hold at the fast
+# corner. The SPEF is read again over the estimates, so that only the new
+# nets keep estimated wires, and hold is repaired once more in both modes.
+read_spef $::env(RESULTS_DIR)/5_route_eco.spef
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+repair_shift_hold $eco_hold_margin
+
 # LEGALIZATION AND ROUTING
 # Only new and resized cells move, the decaps go back wherever they still
 # fit, and only the nets whose pins changed or moved are routed again. The
@@ -117,6 +127,9 @@ for {set round 1} {$round <= 2} {incr round} {
   set state [block_state $block]
   estimate_parasitics -placement
   repair_design -slew_margin 35 -cap_margin 25 -verbose
+  read_spef $::env(RESULTS_DIR)/5_route_eco.spef
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  repair_shift_hold $eco_hold_margin
   legalize $block $masters
   restore_filler_cells $block $fillers
   set again [touched_nets $block $state]
