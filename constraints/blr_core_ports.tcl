@@ -34,28 +34,28 @@ dict set port_load_pf spi_miso 0.054
 set port_driver [dict create]
 
 # TCON
-dict set port_driver tcon_clk sg13g2_buf_1
-dict set port_driver tcon_line_start sg13g2_buf_1
-dict set port_driver tcon_frame_start sg13g2_buf_1
+dict set port_driver tcon_clk sg13g2_buf_4
+dict set port_driver tcon_line_start sg13g2_buf_8
+dict set port_driver tcon_frame_start sg13g2_buf_8
 
 # Zone port
-dict set port_driver zone_clk sg13g2_buf_1
-dict set port_driver zone_valid sg13g2_buf_1
-dict set port_driver {zone_data[0]} sg13g2_buf_1
-dict set port_driver {zone_data[1]} sg13g2_buf_1
-dict set port_driver {zone_data[2]} sg13g2_buf_1
-dict set port_driver {zone_data[3]} sg13g2_buf_1
-dict set port_driver {zone_data[4]} sg13g2_buf_1
-dict set port_driver {zone_data[5]} sg13g2_buf_1
-dict set port_driver {zone_data[6]} sg13g2_buf_1
-dict set port_driver {zone_data[7]} sg13g2_buf_1
+dict set port_driver zone_clk sg13g2_buf_4
+dict set port_driver zone_valid sg13g2_buf_8
+dict set port_driver {zone_data[0]} sg13g2_buf_8
+dict set port_driver {zone_data[1]} sg13g2_buf_8
+dict set port_driver {zone_data[2]} sg13g2_buf_8
+dict set port_driver {zone_data[3]} sg13g2_buf_8
+dict set port_driver {zone_data[4]} sg13g2_buf_8
+dict set port_driver {zone_data[5]} sg13g2_buf_8
+dict set port_driver {zone_data[6]} sg13g2_buf_8
+dict set port_driver {zone_data[7]} sg13g2_buf_8
 
 # SPI
-dict set port_driver spi_sclk sg13g2_buf_2
-dict set port_driver spi_cs_n sg13g2_buf_1
-dict set port_driver spi_mosi sg13g2_buf_1
+dict set port_driver spi_sclk sg13g2_buf_4
+dict set port_driver spi_cs_n sg13g2_buf_8
+dict set port_driver spi_mosi sg13g2_buf_4
 
 # Test and reset
-dict set port_driver rst_n sg13g2_buf_1
-dict set port_driver test_mode sg13g2_buf_2
-dict set port_driver scan_en sg13g2_buf_1
+dict set port_driver rst_n sg13g2_buf_4
+dict set port_driver test_mode sg13g2_buf_4
+dict set port_driver scan_en sg13g2_buf_8

@@ -542,16 +542,15 @@ def input_drivers(traced, io_libraries, cell_libraries, block_libraries):
                     edge: cell_library.transition(buffer, BUFFER_PIN, edge, input_slew, load) * cell_library.slew_span[edge]
                     for edge in EDGES}
 
-        # Strongest buffer no faster than the pad
-        slower = [buffer for buffer in BUFFERS if all(
-            trace["buffer_slews"][buffer][corner][edge] >= trace["pad_slew"][corner][edge] for corner in CORNERS for edge in EDGES)]
-        if slower:
-            trace["driver"] = slower[-1]
+        # Weakest buffer no slower than the pad at the fast corner. A slower driver delays the block's
+        # inputs and hides hold at the chip, where the block repairs its own input hold.
+        faster = [buffer for buffer in BUFFERS if all(
+            trace["buffer_slews"][buffer]["fast"][edge] <= trace["pad_slew"]["fast"][edge] for edge in EDGES)]
+        if faster:
+            trace["driver"] = faster[0]
         else:
-            trace["driver"] = BUFFERS[0]
-            faster = [f"{edge} at {corner}" for corner in CORNERS for edge in EDGES
-                      if trace["buffer_slews"][BUFFERS[0]][corner][edge] < trace["pad_slew"][corner][edge]]
-            notes.setdefault(f"{BUFFERS[0]} is faster than the pad on the {' and '.join(faster)}, and is taken", []).append(port)
+            trace["driver"] = BUFFERS[-1]
+            notes.setdefault(f"{BUFFERS[-1]} is slower than the pad at the fast corner, and is taken", []).append(port)
     return [f"{', '.join(ports)}: {text}" for text, ports in notes.items()]
 
 

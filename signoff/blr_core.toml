@@ -39,12 +39,12 @@ name = ["lum_data[9]", "lum_data[10]", "lum_data[11]", "lum_data[12]", "lum_data
 load_ff = 54
 
 [[timing.port]]
-name = ["tcon_clk", "tcon_line_start", "tcon_frame_start", "zone_clk", "zone_valid", "zone_data*", "spi_cs_n", "spi_mosi", "rst_n", "scan_en"]
-driver = "sg13g2_buf_1"
+name = ["tcon_clk", "zone_clk", "spi_sclk", "spi_mosi", "rst_n", "test_mode"]
+driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["spi_sclk", "test_mode"]
-driver = "sg13g2_buf_2"
+name = ["tcon_line_start", "tcon_frame_start", "zone_valid", "zone_data*", "spi_cs_n", "scan_en"]
+driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = ["tcon_line_start", "tcon_frame_start"]

@@ -135,11 +135,12 @@ proc restore_filler_cells {block fillers} {
 # port buffer, three at most. An output past the bound then takes, one at a
 # time, whichever smaller delay cell or larger port buffer leaves it least
 # above the bound, until none keeps it there.
-# Release 2.0 made every port buffer at least a sg13g2_buf_2, because its
-# SDC loaded each port with 0.1 pF and overstated the load most for the
-# weakest buffer. The ports now carry the chip's own loads, so a
-# sg13g2_buf_1 is tuned like any other and is only a step of the larger
-# port buffers.
+# Every port buffer is at least a sg13g2_buf_2. The pad's delay grows with
+# the slew at its input, which the block's port load does not model. In the
+# first build of release 2.1, with the chip's loads and no such floor, the
+# outputs behind a sg13g2_buf_1 lost 0.06 to 0.08 ns more setup from the
+# block to flat chip timing at the slow corner than the others, and the
+# chip's worst setup fell from +1.087 to +0.915 ns.
 proc lum_trail {block name clock_pin} {
   foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -183,7 +184,7 @@ proc trail_lum_bus {block bound} {
   }
   set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
   set smaller {sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1} sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
-  set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+  set larger {sg13g2_buf_2 sg13g2_buf_4}
   set added 0
   set swapped 0
   foreach bterm [$block getBTerms] {
@@ -195,6 +196,12 @@ proc trail_lum_bus {block bound} {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
+    }
+
+    # Port buffer
+    if {[[$driver getMaster] getName] == "sg13g2_buf_1"} {
+      replace_cell [$driver getName] sg13g2_buf_2
+      incr swapped
     }
 
     # Short outputs

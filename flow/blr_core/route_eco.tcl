@@ -48,14 +48,14 @@ repair_shift_hold $eco_hold_margin
 
 # LUMINANCE BUS
 # The bus keeps out of repair (flow SDC). Release 2.0 tuned every output to
-# 1.505 ns on this extraction with 0.1 pF on each port, and its earliest
-# output then trailed lum_clk by 0.954 ns at the chip pins. On release 2.0's
-# final block the chip's loads read 0.040 ns more trail behind a sg13g2_buf_2
-# and 0.055 ns more behind a sg13g2_buf_4, since the lum_clk port buffer, a
-# sg13g2_buf_1, gains most from the lighter load. The earliest outputs sat
-# behind sg13g2_buf_2, so 1.545 ns keeps the chip's trail where it was. The
-# bus cells and nets are then left alone until the end of the stage.
-trail_lum_bus $block 1.545
+# 1.505 ns on this extraction with 0.1 pF on each port. Timed with the
+# chip's loads, its tuned outputs trail by 1.553 to 1.629 ns, since the
+# lum_clk port buffer, a sg13g2_buf_1, gains most from the lighter load, and
+# lum_data[15], whose chip hold was the chip's worst (+0.483 ns), by
+# 1.569 ns. At 1.545 ns the first build of release 2.1 put lum_data[15]
+# there and lost 0.018 ns of its chip hold, so the bound is 1.57 ns. The bus
+# cells and nets are then left alone until the end of the stage.
+trail_lum_bus $block 1.57
 global_connect
 utl::info FLW 963 "[hold_lum_bus $block 1] luminance bus cells and their nets kept out of the repairs below."
 
