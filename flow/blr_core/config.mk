@@ -106,8 +106,10 @@ export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 # Metal fill inside the block, so that the chip's 800 um windows over it reach
 # the kit's 25% coverage on Metal2 to Metal5 (MnFil.h). The platform's rules
 # place only 5 x 2 um shapes, which the routed block has little room for, so
-# the project's rules add smaller ones. Metal5 fill keeps 0.7 um from other
+# the project's rules add smaller ones. Metal5 fill keeps 0.8 um from other
 # fill rather than 0.5 um, so that the chip stays two points under the kit's
-# 60% global Metal5 maximum (Mn.k). The platform sets FILL_CONFIG itself.
+# 60% global Metal5 maximum (Mn.k). At 0.7 um the first build with spare
+# cells, which routes less on Metal5, gave the chip 58.39%. The platform sets
+# FILL_CONFIG itself.
 export USE_FILL = 1
 override export FILL_CONFIG = $(BLOCK_DIR)/fill.json
