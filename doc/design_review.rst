@@ -143,3 +143,43 @@ The bench runs are ``+test=NAME`` runs of the top-level testbench.
      - A clone of release 1.0.1's or 1.1's commit beside release 2.0's locked files fails the lock check on ``tb/blr_tb.sv`` in every configuration, and the chip's ``levels`` check with it.
      - The record of release 2.0 says so and says what a rebuild in a clone of its own gives, and the README gives each commit with its commands.
      - the lock check of clones of da0d44a and f4c81fa beside release 2.0's locked files, seen failing on ``tb/blr_tb.sv`` in all four configurations (record release_2_0), and the README's rebuild commands
+
+Release 2.1 work order: spare cells and block port loads from the chip
+----------------------------------------------------------------------
+
+One reviewer, reading only, on the work order, the requirements, the plan, the release 2.0 repository and the sign-off command's help.
+Each finding was checked against the files named and the work order was fixed before it was filed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix in the work order
+     - covered by
+   * - S1
+     - high
+     - Chip-derived output loads (about 50 to 70 fF) fall below the sign-off port entry ``"*"`` at 100 fF, which a later entry can only tighten, and ``set_input_transition`` on a block input meets no pad, so the ``sdc`` check fails on every port at CI's first early run.
+     - The sign-off port entries follow the same table as the SDCs, ``"*"`` at its smallest load, and the inputs keep ``set_driving_cell`` with a kit buffer chosen against the pad's slew.
+     - ``make early-core`` on a placed block with the new constraints before the full build. It failed twice on the drivers: with a driver on ``"*"`` the check held every input to that one driver, whichever way a later entry differed, so ``"*"`` now carries the smallest load (53 fF) and no driver, and every input is named with its own. Then ``sdc`` 24 of 24 passed, and a trial with one entry raised to ``sg13g2_buf_4`` and 56 fF failed it as it should. The first build's block sign-off passed ``sdc`` 24 of 24, and the early run passed it again with the hold-safe drivers that replaced ``sg13g2_buf_1`` (record blr_core_ports_1)
+   * - S2
+     - high
+     - Block and chip bus hold within 0.1 ns cannot hold, since the block's -1.35 ns minimum output delay allows a parent 0.85 ns of ``lum_clk`` lag, and a bus trail tuned on the new loads can cost the chip's setup, whose worst path is on the bus.
+     - No agreement target. The budget stays as the block's contract, the record splits the gap per output, and the chip's trail stays at release 2.0's 0.954 ns.
+     - the per-output table of record release_2_1. On release 2.0's final block the chip's loads read 0.039 to 0.056 ns more trail than 0.1 pF, because the ``lum_clk`` port buffer is a ``sg13g2_buf_1``, so the ECO stage's bound moved from 1.505 ns. The first build at 1.545 ns, without the ``sg13g2_buf_2`` floor, gave the chip 0.924 ns of trail, setup +0.915 ns and bus hold 0.018 ns lower on ``lum_data[15]``; the bound is now 1.57 ns with the floor kept. The release build's table is still to come
+   * - S3
+     - high
+     - A spare ``sg13g2_slgcp_1`` with its output open reaches the gate cloning of ``cts_pre.tcl``, which walks the loads of every gate output, so the flow stops or the fixed spare is moved to a cluster centre.
+     - Every step that selects cells by master or function skips ``spare_*``, and the flow runs to the clock tree on the first floorplan with spares.
+     - the flow to the clock tree with spares (record blr_core_spares_1), in which the cloning skipped the six spare gates; the same run stopped in placement repair (RSZ-3006) on a ``dont_touch`` spare flop, which led to spare flops without ``dont_touch``. The project's spare check (``make check-spares``) passed 2,969 items on the first build's final database after failing on a copy without ``spare_g48_sdfrbpq0``
+   * - S4
+     - high
+     - The metal-only fix's ``[frozen]`` setting as first written excepted ``spare_*`` under ``base_layers``: the ``except`` matches no change in a metal-only fix and fails, and one that did match would hide a moved or resized spare.
+     - ``keep`` of ``base_layers``, ``pins``, ``pin_order`` and ``outline`` with no ``except``; spares only ever excepted under logical items.
+     - the setting in the blr_core integration notes (section Spare cells and metal-only fixes), read against the command's help on ``frozen``; it has not been run, since no fix exists yet
+   * - S5
+     - medium
+     - About 100 ungated spare flops, each with its clock pin and its share of the tree at the full rate, could take 0.5 to 0.9 mW of the 0.99 mW left under the 15.0 mW goal.
+     - The number of spare flops is sized against the goal from the tree database's estimate before routing.
+     - the clock power of the tree database with and without spares (record blr_core_spares_1): 55 spare flops draw 0.228 mW and their share of the leaf buffers 0.087 mW on the first build's tree database; that build's sign-off gave 14.10 mW against release 2.0's 14.01 mW, and its ``goals`` check passed

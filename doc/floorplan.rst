@@ -224,7 +224,8 @@ One ECO stage on the routed block (``make flow-route-eco``) takes on what is lef
 #. The ECO session reads that SPEF and repairs slew and capacitance with a margin of 30%. A net that still reads over 0.75 ns of slew at a load gets an ``sg13g2_buf_4`` at its driver, because ``repair_design`` rebuffers against its own estimate of the wire and left two output-stage nets of 146 fF at 1.13 ns in the third power build.
 #. A port register more than 0.4 ns ahead of the mean arrival of all ``core_clk`` registers at the slow corner gets ``sg13g2_buf_2`` cells in front of its clock pin, one for each 0.13 ns beyond that. Sign-off holds port registers within 0.5 ns of that mean (1.975 ns in the third power build), which lies about 0.4 ns later than the port registers' own mean.
 #. Hold is repaired in both modes with a margin of 0.08 ns.
-#. Every luminance output must trail ``lum_clk`` by 1.505 ns at the fast corner on this extraction, which is about 0.07 ns of hold in sign-off. An output short of that gets ``sg13g2_dlygate4sd1_1`` cells in front of its port buffer. One that trails by more takes, one step at a time, the smaller delay cell or larger port buffer that leaves it least above 1.505 ns, since the tree step's delay cells come in steps of 0.25 ns at the fast corner and each 0.1 ns of excess trail costs about 0.26 ns of setup at the slow corner. Every port buffer of the bus is made at least an ``sg13g2_buf_2`` first, because the SDC's 0.1 pF port load overstates the pad and chip wire most for the weakest buffer, and outputs behind an ``sg13g2_buf_1`` then kept 0.045 ns less hold at the chip than the others. The bus cells and nets are then left out of the rest of the stage's repairs.
+#. Every luminance output must trail ``lum_clk`` by 1.57 ns at the fast corner on this extraction, with the chip's port loads, which keeps the chip's trail at release 2.0's (record blr_core_ports_1). An output short of that gets ``sg13g2_dlygate4sd1_1`` cells in front of its port buffer. One that trails by more takes, one step at a time, the smaller delay cell or larger port buffer that leaves it least above the bound, since the tree step's delay cells come in steps of 0.25 ns at the fast corner and each 0.1 ns of excess trail costs about 0.26 ns of setup at the slow corner. Every port buffer of the bus is made at least an ``sg13g2_buf_2`` first, because the pad's delay grows with the slew at its input, which the block's port load does not model: in the first build of release 2.1, without this floor, outputs behind an ``sg13g2_buf_1`` lost 0.06 to 0.08 ns more setup from the block to the chip than the others. The bus cells and nets are then left out of the rest of the stage's repairs.
+#. After the late repair on placement estimates, and after each fanout round below, the stage reads its SPEF again and repairs hold in both modes once more, because that repair can size up a register (record release_2_1).
 #. Only new and resized cells are placed. The fill and decap cells come back wherever they still fit, and plain fill cells take the rest of the gaps.
 #. Only the nets whose pins changed or whose cells moved are routed again. The non-default rules of the clock nets are lifted during that route, because the router reads the routed clock wires back without their tapers and holds their pin vias to the doubled spacing, and the kept clock wires are put back afterwards.
 #. The antenna repair of that route puts a diode beside each gate input of a long net, and a diode is a load. Any net that this pushes over a fanout of 8 (in the first build, the enables of the gate clones) is split and routed again, twice at most.
@@ -240,7 +241,7 @@ Routing
 * Antennas are repaired after global routing with a ratio margin of 20% and diodes (``sg13g2_antennanp``), and again after detailed routing by the flow. A few nets still route longer than their guides and need that second round.
 * Fill cells after routing are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only. Decaps go in before detailed routing, as above.
 * Metal fill on Metal2 to Metal5 follows the project's rules (``flow/blr_core/fill.json``), with shapes down to 1.6 x 1.0 um besides the kit's 5 x 2 um, so that the chip's 800 um windows over the block reach 25% coverage on each layer. Metal5 fill also covers the SRAMs, which use Metal4 and below.
-* Metal5 fill keeps 0.7 um from other fill, where the lower layers keep 0.5 um, so that the chip stays two points under the 60% Metal5 maximum (record blr_chip_metal5_1). Release 1.1 took this spacing for its ECO only; from release 2.0 it is the block's own setting.
+* Metal5 fill keeps 0.8 um from other fill, where the lower layers keep 0.5 um, so that the chip stays two points under the 60% Metal5 maximum (record blr_chip_metal5_1). Release 1.1 took 0.7 um for its ECO only, and release 2.0 made it the block's own setting. Release 2.1 widened it to 0.8 um after its first build, which routes 13% less wire on Metal5 than release 2.0 and so leaves more room for fill, gave the chip 58.39%.
 
 Checks
 ------

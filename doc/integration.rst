@@ -225,7 +225,8 @@ Budgets are in ns, minimum to maximum input or output delay, from the edge of th
 The chip budgets are the board's (Trevally-BLR board timing sheet), and the block budgets add the delays of the ``blr_chip`` pads and wiring to them.
 The block constraints take each port's load and driver from the chip (``constraints/blr_core_ports.tcl``, written by ``make port-loads`` from the sign-off extraction of the release 2.0 chip).
 An output carries its chip wire and the ``c2p`` pin of its pad, the larger of the slow and fast corner each, plus 10%, which is 53 to 55 fF.
-An input is driven by the kit buffer whose output slew brackets the pad's ``p2c`` slew at its load: ``sg13g2_buf_1`` for most inputs, whose rise is slower and fall faster than the pad's, and ``sg13g2_buf_2`` for ``spi_sclk`` and ``test_mode``, whose heavier block loads make even a ``sg13g2_buf_2`` slower than the pad on both edges.
+An input is driven by the weakest kit buffer whose output slew at its load is no slower than the pad's ``p2c`` slew at the fast corner, on both edges, so that the block's own repair of input hold is not flattered: ``sg13g2_buf_8`` for the line and frame starts, the zone data and valid, ``spi_cs_n`` and ``scan_en``, and ``sg13g2_buf_4`` for the three clocks, ``spi_mosi``, ``rst_n`` and ``test_mode``, whose block loads are heavier.
+The first build of release 2.1 took the strongest buffer no faster than the pad instead, ``sg13g2_buf_1`` for most inputs, and the chip then read +0.380 ns of hold on ``spi_cs_n`` against +0.483 ns in release 2.0.
 Release 2.0 and earlier loaded every output with 100 fF and drove every input with a ``sg13g2_buf_2``.
 
 .. list-table::
@@ -528,7 +529,7 @@ Release 2.1 is the base-layer revision of release 2.0 with spare cells, and the 
 For a parent:
 
 * The outline, pins, macro places and pad ring are those of release 2.0.
-* The block's constraints load its outputs with 53 to 55 fF and drive its inputs with ``sg13g2_buf_1`` or ``sg13g2_buf_2``, as above. The budgets are unchanged.
+* The block's constraints load its outputs with 53 to 55 fF and drive its inputs with ``sg13g2_buf_8`` or ``sg13g2_buf_4``, as above. The budgets are unchanged.
 * The scan chains hold 55 spare flops besides the design's 3,174, and a tester's patterns must be regenerated.
 * The Liberty views, SPEF and netlist change with the new layout.
 

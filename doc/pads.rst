@@ -10,6 +10,7 @@ The chip's floorplan places the pads from it, and the block's pin placement puts
 The grouping by edge follows the Trevally-BLR design review (R11 and R14).
 Release 1.1 changes nothing here: its ECO stays inside the block, and the chip's routed database comes out byte for byte as in release 1.0. Only the density of the fill changes, as given under Die and rings.
 Release 2.0 keeps the pad ring, the block's outline and its pins, and changes only the layout inside the block and the fill density.
+Release 2.1 keeps them too. Its block carries spare cells and is timed against the loads of this ring's output pads and wires, which its constraints take from the chip's extraction (53 to 55 fF an output, 43.5 fF of it the ``c2p`` pin of ``sg13g2_IOPadOut16mA``).
 
 Pad cells
 ---------
@@ -329,7 +330,7 @@ The band of the bond pads, where Activ must keep 11.2 um from a pad (Pad.d1R), t
 That gives 36.2% Activ and 18.6% GatPoly over the die.
 
 The global densities of the chip, from the kit's density deck in sign-off, are below.
-Release 2.0 keeps the 0.7 um Metal5 fill spacing as the block's own setting.
+Release 2.0 keeps the 0.7 um Metal5 fill spacing as the block's own setting, and release 2.1 widens it to 0.8 um, because its block routes less on Metal5 and the chip reached 58.39% at 0.7 um in its first build.
 Release 1.1 changed the block and filled it again, with its Metal5 fill shapes 0.7 um apart instead of 0.5 um, because the chip's Metal5 stood 0.95 points under its maximum in release 1.0.
 The pad ring gives 28.5 of those 59.05 points and the block's own fill 17.5 (record blr_chip_metal5_1).
 
@@ -341,43 +342,52 @@ The pad ring gives 28.5 of those 59.05 points and the block's own fill 17.5 (rec
      - release 1.0
      - release 1.1
      - release 2.0
+     - release 2.1, first build
    * - Activ
      - 35% to 55%
      - 36.24%
      - 36.24%
      - 36.09%
+     - 36.10%
    * - GatPoly
      - at least 15%
      - 18.60%
      - 18.58%
      - 18.71%
+     - 18.67%
    * - Metal1
      - 35% to 60%
      - 43.94%
      - 43.94%
      - 43.93%
+     - 43.92%
    * - Metal2
      - 35% to 60%
      - 42.55%
      - 42.49%
      - 42.44%
+     - 42.32%
    * - Metal3
      - 35% to 60%
      - 51.79%
      - 51.72%
      - 51.99%
+     - 51.92%
    * - Metal4
      - 35% to 60%
      - 56.10%
      - 55.99%
      - 56.39%
+     - 57.03%
    * - Metal5
      - 35% to 60%
      - 59.05%
      - 57.23%
      - 57.87%
+     - 58.39%
    * - TopMetal1
      - 25% to 70%
+     - 50.52%
      - 50.52%
      - 50.52%
      - 50.52%
@@ -386,8 +396,10 @@ The pad ring gives 28.5 of those 59.05 points and the block's own fill 17.5 (rec
      - 49.41%
      - 49.41%
      - 49.41%
+     - 49.41%
 
 Activ has 1.09 points above its minimum in release 2.0, whose block has 8% less cell area than release 1.1's.
+The first build of release 2.1 still had its Metal5 fill 0.7 um apart; its release build has 0.8 um, and its densities are still to come.
 
 Fill does lie under the bond pads, on two layers.
 A bond pad is solid metal from Metal2 to TopMetal2, so the kit's metal fill keeps those layers clear of it but fills Metal1 below it, about half of the pad's area.

@@ -438,3 +438,33 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      - 510,893
      - ``power_2.rst``, ``release_2_0.rst``
+   * - release 2.0 rebuilt (clone of 443639f)
+     - ``blr_core``, ``blr_chip``
+     - SIGNOFF PASS at both levels with every figure of release 2.0 (``record`` 19 of 19); the chip extraction for the port loads
+     - +0.783 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 510,893
+     - ``blr_core_ports_1.rst``, ``release_2_1.rst``
+   * - spares 1
+     - ``blr_core``
+     - clock tree with 44 spare groups; stopped once in placement repair (RSZ-3006) on a ``dont_touch`` spare flop
+     -
+     -
+     -
+     -
+     -
+     - 483,596 (detailed placement, 6,946 of it spares)
+     - ``blr_core_spares_1.rst``
+   * - release 2.1, first build (feaeda9, global route onward at 8e58194)
+     - ``blr_core``, ``blr_chip``
+     - SIGNOFF FAIL on block hold (-0.002 ns, one scan input); chip setup +0.915, hold +0.380; 14.10 mW
+     - +0.629 (sign-off, a bus output)
+     - 0
+     - -0.002 (sign-off)
+     - 0 (4 before the routing adjustment)
+     - 0
+     - 518,204
+     - ``release_2_1.rst``

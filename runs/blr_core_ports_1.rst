@@ -27,9 +27,13 @@ Inputs
 ------
 
 A block input meets no pad, and the sign-off ``sdc`` check takes only ``set_driving_cell`` there.
-The script reads the pad's ``p2c`` slew at its load (chip wire and the block's input pin from its timing views) for a 0.12 ns slew at the pad, and takes the strongest of ``sg13g2_buf_1`` to ``_8`` whose slew is at least the pad's at slow and fast.
-The pad rises faster and falls slower than any kit buffer at these loads, so for 17 inputs no buffer is slower on both edges, and the weakest, ``sg13g2_buf_1``, brackets the pad: its rise is slower and its fall faster (``tcon_clk`` at slow: pad 0.070 and 0.157 ns, buffer 0.171 and 0.140 ns).
-``spi_sclk`` (106 fF of block pin) and ``test_mode`` (236 fF) take ``sg13g2_buf_2``, which is still slower than the pad on both edges there.
+The script reads the pad's ``p2c`` slew at its load (chip wire and the block's input pin from its timing views) for a 0.12 ns slew at the pad, and compares it with the slews of ``sg13g2_buf_1`` to ``_8`` at the same load, edge by edge, in the standard cells' thresholds.
+The pad rises faster and falls slower than any kit buffer at these loads.
+
+The first rule took the strongest buffer whose slew was at least the pad's at slow and fast, which left the weakest, ``sg13g2_buf_1``, for 17 inputs, slower than the pad on its rise (``tcon_clk`` at slow: pad 0.070 and 0.157 ns, buffer 0.171 and 0.140 ns), and ``sg13g2_buf_2`` for ``spi_sclk`` and ``test_mode``.
+In the first release build that hid input hold from the block's own repair, and the chip read +0.380 ns of hold on ``spi_cs_n``, against its +0.483 ns floor from release 2.0.
+The rule is now the weakest buffer no slower than the pad at the fast corner on both edges, where the block repairs its input hold: ``sg13g2_buf_8`` for 13 inputs (``zone_data[0]`` at fast: pad 0.023 and 0.056 ns, buffer 0.018 and 0.018 ns) and ``sg13g2_buf_4`` for the three clocks, ``spi_mosi``, ``rst_n`` and ``test_mode``, whose block loads are heavier.
+A faster driver makes the inputs' setup a little easier than at the chip, where every input budget keeps more than 4 ns (board timing sheet).
 
 Sign-off port entries
 ---------------------
@@ -49,6 +53,8 @@ The entries of ``signoff/blr_core.toml`` follow the table, checked with ``make e
      - ``PASS sdc 24 of 24 items passed``
    * - the same with one entry at ``sg13g2_buf_4`` and 56 fF, as a bad case
      - ``fail driver/func ... the specification has sg13g2_buf_4`` and ``fail load/func ... 55 fF (above 0 and at least 56)``
+   * - the entries of the present rule, ``sg13g2_buf_8`` and ``sg13g2_buf_4``
+     - ``PASS sdc 24 of 24 items passed``
 
 With a driver on ``"*"`` the check held every input to it, whichever way a later entry differed, so ``"*"`` carries the smallest load and no driver.
 
@@ -70,8 +76,9 @@ We timed release 2.0's final block (``6_final.odb`` and ``6_final.spef`` of the 
 
 Every output reads more trail with the chip's loads, because the ``lum_clk`` port buffer is a ``sg13g2_buf_1`` and gains most from the lighter load.
 Kept at 1.505 ns, the stage would have taken about 0.04 ns of trail from the chip, and with it as much of the chip's bus hold.
-The outputs with the least trail behind ``sg13g2_buf_2`` read 0.040 ns more, so the bound is now 1.545 ns, which keeps the chip's trail at release 2.0's.
+The outputs with the least trail behind ``sg13g2_buf_2`` read 0.040 ns more, so the first release build took a bound of 1.545 ns and dropped release 2.0's floor of ``sg13g2_buf_2`` on the bus port buffers, whose reason, 0.1 pF overstating the load most for a ``sg13g2_buf_1``, was gone.
+That build gave the chip too little on both sides (record release_2_1):
 
-Release 2.0 also made every bus port buffer at least a ``sg13g2_buf_2``, because 0.1 pF overstated the load most for a ``sg13g2_buf_1`` and outputs behind one showed 0.045 ns less hold at the chip than the others.
-With the chip's own loads there is no such offset to guard against, so the floor is gone and ``sg13g2_buf_1`` is one more step of the tuning.
+* ``lum_data[15]``, the output with the chip's worst hold in release 2.0, landed on the bound and lost 0.018 ns of chip hold. On release 2.0's block with the chip's loads its ECO trail reads 1.569 ns, so the bound is now 1.57 ns.
+* Thirteen outputs ended behind ``sg13g2_buf_1``, and those lost 0.06 to 0.08 ns more setup from the block to flat chip timing at the slow corner than the others, because the pad's delay grows with the slew at its input, which no port load models. The chip's setup fell from +1.087 to +0.915 ns. The floor is back, now with this reason.
 The release run's per-output figures are in record release_2_1.

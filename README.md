@@ -8,6 +8,17 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (release 2.0, `make layout-image REPORT_ODB=6_final.odb`): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
+**Release 2.1, the base-layer revision with spare cells, is in progress and not signed off; release 2.0 below stays the signed-off release.**
+Release 2.1 keeps release 2.0's function, bench, outline, pins, macro places, pad ring, grid and clock plan, adds 495 spare cells in 49 groups so that a later fix can be made in the metal layers alone, and takes the block's port loads and drivers from the chip instead of a flat 0.1 pF and `sg13g2_buf_2` (records blr_core_spares_1, blr_core_ports_1 and release_2_1).
+Its first full build failed sign-off on one hold path of 1.8 ps in the block and gave the chip less setup and hold than release 2.0; the fixes are committed, and the release build of them from a clean checkout had not finished when this work was last committed (record release_2_1).
+
+| release 2.1 | what it does | first build (record release_2_1) |
+| --- | --- | --- |
+| spare groups placed fixed before global placement by `flow/blr_core/spare_cells.tcl` from `flow/blr_core/spare_plan.txt`: 43 common groups (a scan flop and six gates) and 6 control groups (two scan flops, eleven gates and a clock gate) below the tap memory, in the lane region and beside the field buffer | 495 cells, 7,626 um2, 1.6% of the cells of synthesis; 55 spare flops on the ungated tree in the scan chains | every placed cell within 148.0 um of a group (`make check-spares`, 2,969 items); utilization 53.60% with spares, 53.22% without; block 14.10 mW against release 2.0's 14.01 mW |
+| port loads from the chip's extraction (53 to 55 fF); each input driven by the weakest kit buffer no slower than its pad at the fast corner | block and chip agree on the bus up to the block budget's 0.85 ns parent allowance and the pads | the first rule, `sg13g2_buf_1` on most inputs, cost the chip 0.10 ns of input hold, and was replaced |
+| ECO stage: bus trail bound 1.57 ns on the new loads, `sg13g2_buf_2` floor on bus port buffers kept, hold repaired again after its late repair; global routing with 0.05 more of Metal2 and Metal3; block Metal5 fill 0.8 um apart | keeps release 2.0's chip trail, setup, hold and Metal5 density | the first build without these lost chip setup (+0.915 ns), bus hold, block hold (-0.002 ns) and Metal5 density (58.39%), and stopped once in global routing |
+| `make handoff` writes the spare list, and the integration notes say how a metal-only fix is made on this base and how its `[frozen]` table reads | | |
+
 **Release 2.0, a power release, is signed off at both levels.**
 It keeps the function, bench, outline, pins, macro places and pad ring of release 1.1, with a new netlist, clock tree and layout that spend less.
 `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit 304947e rebuilt both levels, ran the sign-off command, every project check and the hand-off, and gave SIGNOFF PASS for `blr_core` and `blr_chip` in 2 hours 8 minutes; `signoff run --release` then passed on both levels in the same clone (record release_2_0).
@@ -44,9 +55,11 @@ The parts of the window were measured with `make power-windows` on the third pow
 
 Open:
 
+- Release 2.1 needs its release build: `make signoff SIGNOFF_RECORD=--record` from a clean checkout of the latest commit, then `runs/signoff.csv` and the board timing sheet from that run, and a second clean run that leaves the checkout unchanged. Its per-output bus table and the kit's extra DRC rules on its final chip GDS are still to come.
+- The spare flops are fixed but not `dont_touch`, because their scan inputs share nets with the design and the resizer will not buffer a net with a `dont_touch` load (RSZ-3006). The spare check compares their masters and places in the final database.
 - Both ECO stages route only the nets they touch, but the router still moves neighbours, each listed by the stage's wire digest (196 nets in release 2.0).
 - The horizontal interpolator is still placed in two groups on either side of the field buffer; only routing room was added for it (record blr_core_grt_3).
-- The block SDC loads every output with 0.1 pF, more than the pad and chip wire, so the block's own hold figure on the luminance bus is about 0.40 ns under the chip's; the ECO stage keeps the bus port buffers at `sg13g2_buf_2` or larger so that this offset is the same on every output.
+- Release 2.0's block SDC loads every output with 0.1 pF, more than the pad and chip wire; release 2.1 takes the loads from the chip.
 - The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V); `make sso` shows it failing on a ring with one IOVDD pad instead (record blr_chip_pads_2).
 
 ## Targets
@@ -81,6 +94,7 @@ Each earlier release is rebuilt from a clone of its own commit, with its own `ma
 | --- | --- | --- |
 | 1.0.1 | da0d44a | `git clone` the repository, `git checkout da0d44a`, `make signoff SIGNOFF_RECORD=--record`; both levels under `build/` |
 | 1.1 | a6a9c64 (records and documents up to f4c81fa) | `git clone` the repository, `git checkout f4c81fa`, `make signoff SIGNOFF_RECORD=--record`; this rebuilds release 1.0 and applies the ECO, with the block variant `eco` and the chip under `build/blr_chip_eco` |
+| 2.0 | 304947e (records and documents up to 443639f) | `git clone` the repository, `git checkout 443639f`, `make signoff SIGNOFF_RECORD=--record`; both levels under `build/`. A clone of 443639f beside the locked files rebuilt it in release 2.1's work with every figure of release 2.0 (record release_2_1) |
 
 The sign-off command's `lock` check compares a checkout with the locked bench, cases and limits of the release being built. Release 2.0 locks the bench of release 1.1, which release 1.0.1's commit lacks and release 1.1's commit keeps as a patch, so a clone of either commit checked against release 2.0's locked files fails `lock` on `tb/blr_tb.sv` in every configuration, and `blr_chip` then fails its `levels` check too.
 
@@ -111,7 +125,10 @@ The test command is `bash .ci/run`, which runs `make ci`: the model's checks, th
 | `make early-core`, `make early-chip` | `signoff run --early` on the placed block and on the chip netlist |
 | `make flow-final`, `make flow-route-eco`, `make flow-abstract` | the block to GDS, its one ECO stage on the routed block, and its LEF and Liberty views |
 | `make chip-gds` | the chip's pad ring, routing, seal ring and fill around the block |
-| `make check-scan`, `check-xreset`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing` | the project's own checks |
+| `make check-scan`, `check-xreset`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-spares`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing` | the project's own checks |
+| `make check-spares`, `make spare-list` | the spare cells of the final block against their plan (first on a copy with one spare removed, where it must fail), and their list |
+| `make port-loads` | writes `constraints/blr_core_ports.tcl` from a chip sign-off run's extraction |
+| `make clock-power REPORT_ODB=4_cts.odb` | power of the tree database on the workload's activity, with the spares' share |
 | `make board-timing` | writes the tables of the board timing sheet from the last flat timing |
 | `make signoff` | both levels from a clean checkout to GDS, the block's ECO stage included, `signoff run` on both levels, the project's own checks and the hand-off; `SIGNOFF_RECORD=--record` records the figures |
 | `make handoff` | every view for chip integration, packaging and the board under `build/handoff`, with a manifest, each read back once |
