@@ -468,3 +468,13 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      - 518,204
      - ``release_2_1.rst``
+   * - release 2.1, release build (2c69f52), ended at the stop
+     - ``blr_core``, ``blr_chip``
+     - block sign-off: ``slack`` passed, ``clocks`` failed (169.6 ps at four SPI clock pins); chip ``--only slack``: setup +0.959, hold +0.515
+     - +0.546 (sign-off, a bus output)
+     - 0
+     - +0.068 (sign-off)
+     - 0
+     - 0
+     -
+     - ``release_2_1.rst``

@@ -11,6 +11,7 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 **Release 2.1, the base-layer revision with spare cells, is in progress and not signed off; release 2.0 below stays the signed-off release.**
 Release 2.1 keeps release 2.0's function, bench, outline, pins, macro places, pad ring, grid and clock plan, adds 495 spare cells in 49 groups so that a later fix can be made in the metal layers alone, and takes the block's port loads and drivers from the chip instead of a flat 0.1 pF and `sg13g2_buf_2` (records blr_core_spares_1, blr_core_ports_1 and release_2_1).
 Its first full build failed sign-off on one hold path of 1.8 ps in the block and gave the chip less setup and hold than release 2.0; the fixes are committed, and the release build of them from a clean checkout had not finished when this work was last committed (record release_2_1).
+In that build the block's timing passed sign-off (setup +0.546 ns at a bus output, hold +0.068 ns), and the chip's hold came back to +0.515 ns, but the chip's setup is +0.959 ns against release 2.0's +1.087 ns, because the bus trail overshoots its bound in coarse delay steps, and four SPI clock pins read 169.6 ps of slew against 150 ps at the typical corner; those are the next changes.
 
 | release 2.1 | what it does | first build (record release_2_1) |
 | --- | --- | --- |
