@@ -61,8 +61,8 @@ set_output_delay -clock spi_clk -min 0 [get_ports spi_miso]
 # The input delay only anchors rst_n to a clock for check_setup. Its paths are bounded below.
 set_input_delay -clock core_clk 0 [get_ports rst_n]
 
-# rst_n asserts asynchronously in every domain and is released through the reset synchronizers, or by recovery
-# against spi_clk in the SPI domain, so its paths keep a one-period bound and no hold or removal check.
+# rst_n asserts asynchronously and reaches only the stages of the reset synchronizers, which release it on their own
+# clock, so its paths keep a one-period bound and no hold or removal check.
 set_max_delay 10 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

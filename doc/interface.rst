@@ -130,6 +130,7 @@ Luminance port
 
 ``lum_clk`` is the core clock, forwarded.
 ``lum_valid`` and ``lum_data`` change after a rising edge of ``lum_clk`` and are taken by the TCON on the next rising edge.
+They change only there, also when an engine soft reset clears them, which happens at the first rising edge after the ``CONTROL`` write takes effect.
 
 A rising edge of ``tcon_frame_start`` begins line 0, whether or not ``tcon_line_start`` rises in the same cycle.
 A rising edge of ``tcon_line_start`` alone begins the next line.
@@ -168,6 +169,8 @@ Reads have no side effects.
 Any other command, and any transfer that ends early, does nothing.
 Bits after the 56th of a write or the 64th of a read are ignored.
 ``spi_cs_n`` must be high for at least 50 ns between transfers and must fall at least 50 ns before the first rising edge of ``spi_sclk``.
+The first transfer after ``rst_n`` rises begins only once ``spi_cs_n`` has been high, with ``rst_n`` high, for at least 10 rising edges of ``tcon_clk``.
+After a frame that ``rst_n`` cut, those edges count from ``spi_cs_n`` rising.
 With ``tcon_clk`` running, the chip completes each access within 16 core cycles, well inside the dummy byte of a read (80 core cycles) and the shortest gap between transfers.
 
 Registers
@@ -176,6 +179,7 @@ Registers
 Addresses count 32-bit words.
 Unlisted addresses read 0 and ignore writes.
 ``CONTROL``, ``STATUS``, ``FIELD_COUNT``, ``FIELD_CYCLES`` and ``LUM_FORCE`` are cleared by ``rst_n`` alone.
+The soft resets leave them as they are, so a field whose engine run outlasts a zone soft reset still gives its own ``FIELD_CYCLES`` and counts in ``FIELD_COUNT``.
 ``LEVEL_COUNT`` and ``LINE`` show live counters, which the zone and engine soft resets clear to 0 and 1080.
 
 .. list-table::
@@ -286,6 +290,6 @@ Shared resources
    * - soft reset during a transfer on its port
      - the transfer is lost from the reset on; nothing is taken while the bit is 1; the first byte or line start after release is taken normally
    * - ``rst_n`` low during an SPI transfer
-     - the transfer is lost; the next transfer after release works
+     - the transfer is lost, and the rest of its frame does nothing even where ``spi_cs_n`` stays low; the first transfer that ``spi_cs_n`` frames after it has been high again works
    * - SPI write to ``LUM_FORCE`` against a line start
      - the window in Forced luminance decides the first line that the write applies to; no line mixes forced and field words

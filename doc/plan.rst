@@ -245,7 +245,11 @@ Resets
      - everything
      - core and zone reset synchronizers, 2 stages each
      - 40 ns low
-   * - SPI frame (``spi_cs_n`` high or ``rst_n`` low)
+   * - SPI domain (``rst_n`` low)
+     - SPI frame logic, the bridge's held command, address and data, its SPI side handshake
+     - core domain register, once ``spi_cs_n`` has been seen high
+     - 40 ns low, then ``spi_cs_n`` high for 10 ``tcon_clk`` edges
+   * - SPI frame (``spi_cs_n`` high or SPI domain reset)
      - SPI shift register, bit counter, command decode
      - recovery against ``spi_clk``
      - 50 ns high between transfers
@@ -254,7 +258,7 @@ Resets
      - zone and core reset synchronizers
      - set for one SPI write, cleared by the next
    * - engine soft reset (``CONTROL.ENGINE_RESET``)
-     - field engine, lanes, field writer, line timing, upsampler, output registers
+     - field engine, lanes, field writer, line timing, upsampler; the output registers clear on the register bit at a clock edge
      - core reset synchronizer
      - set for one SPI write, cleared by the next
 
@@ -263,10 +267,19 @@ Assertion clears every flop, whether or not its clock runs, so a reset with the 
 A synchronizer releases its domain on the second rising edge of that domain's clock after the reset source ends.
 Counting the first rising edge that comes at least 1 ns after ``rst_n`` rises as edge 1, the core takes a line start at ``tcon_clk`` edge 3 or later and never at edge 2 or before, and the zone port likewise takes a byte at ``zone_clk`` edge 3 or later and never before.
 The zone domain stays in reset while ``zone_clk`` is stopped.
-``spi_sclk`` runs only during a transfer, so the SPI domain is released by the end of the frame reset itself, and the master must leave at least half an SPI period (50 ns) from ``spi_cs_n`` falling to the first rising edge of ``spi_sclk``.
+``spi_sclk`` runs only during a transfer, so the SPI frame is released by ``spi_cs_n`` falling, and the master must leave at least half an SPI period (50 ns) from ``spi_cs_n`` falling to the first rising edge of ``spi_sclk``.
+``rst_n`` clears the SPI domain through a register in the core domain (``u_spi_bridge/spi_released``), which the core reset synchronizer releases and which sets only once a two-stage synchronizer shows ``spi_cs_n`` high.
+A frame that ``rst_n`` cuts therefore stays in reset until ``spi_cs_n`` rises, and its remaining bits are never decoded.
+The register sets while ``spi_cs_n`` is high or at most 3 core cycles after it falls, which is at least 20 ns ahead of the first ``spi_sclk`` edge, so the release meets recovery against ``spi_clk`` with the one-period bound on paths from ``core_clk`` to ``spi_clk``.
+The host therefore keeps ``spi_cs_n`` high for 10 ``tcon_clk`` edges after ``rst_n`` rises, which covers both synchronizers and the register.
 The command, address and data that the bridge holds are outside the frame reset, so ``spi_cs_n`` rising right after the last bit still completes a write.
 
 The registers are cleared only by ``rst_n``.
+The field timer behind ``FIELD_CYCLES`` is part of them, so a zone soft reset during the engine run leaves its measurement, and it starts on the first level pair that the zone writer takes.
+The luminance output registers drive the board, so they are cleared by ``rst_n`` and, for an engine soft reset, by the register bit itself at the next clock edge.
+The pins then change only on timed paths, and no asynchronous clear from the engine's reset tree reaches them.
+The zone soft reset clears the FIFO pointers asynchronously in both domains, and each pointer's synchronizer in the other domain is under the same reset.
+Whatever a synchronizer takes while its reset and the pointer's are asserted a few nanoseconds apart is cleared before the logic behind it samples, because both reset trees start from the same register edge and reach their flops well inside one clock period. That margin is not timed, since the timing checks leave asynchronous clear paths out.
 An engine soft reset stops a field in progress, which leaves the field buffer partly written, and clears the line number to 1080.
 A zone soft reset discards the bytes in flight and the level count.
 
@@ -367,10 +380,10 @@ All are in the core clock domain unless a domain is named.
      - ``blr_field_engine``
      - partial-sum banks
      - engine only
-   * - ``level_count[10:0]``, ``field_cycles[16:0]``, ``flag_short``, ``flag_excess``, ``flag_refused``
+   * - ``level_count[10:0]``, ``first_pair``, ``flag_short``, ``flag_excess``, ``flag_refused``
      - ``blr_zone_writer``
      - ``blr_csr``
-     - status; the flags are one-cycle pulses
+     - status; ``first_pair`` starts the field timer; the flags are one-cycle pulses
    * - ``zone_reset``, ``engine_reset``
      - ``blr_csr``
      - reset synchronizers

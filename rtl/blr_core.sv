@@ -43,6 +43,7 @@ module blr_core #(
   logic engine_reset;
   logic lum_force_enable;
   logic [9:0] lum_force_value;
+  logic engine_hold;
   logic zone_source_n;
   logic engine_source_n;
   logic core_rst_n;
@@ -52,7 +53,8 @@ module blr_core #(
 
   // Soft reset bits come from scan flops, so test_mode masks them.
   assign zone_source_n = rst_n & ~(zone_reset & ~test_mode);
-  assign engine_source_n = rst_n & ~(engine_reset & ~test_mode);
+  assign engine_hold = engine_reset & ~test_mode;
+  assign engine_source_n = rst_n & ~engine_hold;
 
   blr_reset_sync u_core_reset (
     .clk         (tcon_clk),
@@ -124,7 +126,7 @@ module blr_core #(
   logic [7:0]  zb_wr_addr;
   logic [31:0] zb_wr_data;
   logic [10:0] level_count;
-  logic [16:0] field_cycles;
+  logic        first_pair;
   logic        flag_short;
   logic        flag_excess;
   logic        flag_refused;
@@ -146,13 +148,14 @@ module blr_core #(
     .zb_wr_data   (zb_wr_data),
     .engine_start (engine_start),
     .level_count  (level_count),
-    .field_cycles (field_cycles),
+    .first_pair   (first_pair),
     .flag_short   (flag_short),
     .flag_excess  (flag_excess),
     .flag_refused (flag_refused)
   );
 
   // SPI AND REGISTERS
+  logic        spi_rst_n;
   logic        spi_address_strobe;
   logic        spi_read_request;
   logic        spi_write_request;
@@ -163,7 +166,7 @@ module blr_core #(
 
   blr_spi_slave u_spi_slave (
     .sclk           (spi_clk),
-    .rst_n          (rst_n),
+    .rst_n          (spi_rst_n),
     .test_mode      (test_mode),
     .cs_n           (spi_cs_n),
     .mosi           (spi_mosi),
@@ -186,7 +189,9 @@ module blr_core #(
 
   blr_spi_bridge u_spi_bridge (
     .spi_clk        (spi_clk),
-    .spi_rst_n      (rst_n),
+    .spi_cs_n       (spi_cs_n),
+    .test_mode      (test_mode),
+    .spi_rst_n      (spi_rst_n),
     .address_strobe (spi_address_strobe),
     .read_request   (spi_read_request),
     .write_request  (spi_write_request),
@@ -230,7 +235,7 @@ module blr_core #(
     .line_active  (line_active),
     .line_number  (line_number),
     .level_count  (level_count),
-    .field_cycles (field_cycles),
+    .first_pair   (first_pair),
     .flag_short   (flag_short),
     .flag_excess  (flag_excess),
     .flag_refused (flag_refused),
@@ -330,7 +335,8 @@ module blr_core #(
 
   blr_lum_out u_lum_out (
     .clk         (tcon_clk),
-    .rst_n       (engine_rst_n),
+    .rst_n       (core_rst_n),
+    .engine_reset (engine_hold),
     .line_start  (line_start),
     .force_enable (lum_force_enable),
     .force_value (lum_force_value),

@@ -18,7 +18,7 @@ module blr_csr (
   input  logic        line_active,
   input  logic [10:0] line_number,
   input  logic [10:0] level_count,
-  input  logic [16:0] field_cycles,
+  input  logic        first_pair,
   input  logic        flag_short,
   input  logic        flag_excess,
   input  logic        flag_refused,
@@ -31,6 +31,7 @@ module blr_csr (
 );
 
   localparam logic [31:0] CHIP_ID = 32'h424C_5202;
+  localparam logic [16:0] CYCLES_MAX = 17'h1FFFF;
 
   // ADDRESS DECODE
   logic register_space;
@@ -81,6 +82,27 @@ module blr_csr (
       flags <= 4'd0;
     end else begin
       flags <= (flags & ~flag_clear) | flag_events;
+    end
+  end
+
+  // FIELD TIMER
+  logic        timer_running;
+  logic [16:0] field_cycles;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timer_running <= 1'b0;
+      field_cycles <= 17'd0;
+    end else if (first_pair) begin
+      timer_running <= 1'b1;
+      field_cycles <= 17'd1;
+    end else if (timer_running) begin
+      if (field_done) begin
+        timer_running <= 1'b0;
+      end
+      if (field_cycles != CYCLES_MAX) begin
+        field_cycles <= field_cycles + 17'd1;
+      end
     end
   end
 

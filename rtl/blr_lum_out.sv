@@ -2,6 +2,7 @@
 module blr_lum_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        engine_reset,         // register bit, masked in test mode
   input  logic        line_start,
   input  logic        force_enable,
   input  logic [9:0]  force_value,
@@ -25,7 +26,7 @@ module blr_lum_out (
     if (!rst_n) begin
       forced <= 1'b0;
       forced_value <= 10'd0;
-    end else if (line_start) begin
+    end else if (line_start && !engine_reset) begin
       forced <= force_enable;
       forced_value <= force_value;
     end
@@ -38,9 +39,14 @@ module blr_lum_out (
 
   // OUTPUT REGISTERS
   // These drive the pins directly and end the scan chains in shift, so nothing
-  // follows them.
+  // follows them. They stay out of the engine reset tree and clear on the
+  // register bit at a clock edge, so the pins never change on an untimed
+  // clear path inside the TCON's setup window.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lum_valid <= 1'b0;
+      lum_data  <= 20'd0;
+    end else if (engine_reset) begin
       lum_valid <= 1'b0;
       lum_data  <= 20'd0;
     end else begin

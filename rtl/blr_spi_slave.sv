@@ -1,7 +1,7 @@
 // SPI mode 0 shift logic, cleared by the chip select between transfers.
 module blr_spi_slave (
   input  logic        sclk,
-  input  logic        rst_n,
+  input  logic        rst_n,                // SPI domain reset from the bridge
   input  logic        test_mode,
   input  logic        cs_n,
   input  logic        mosi,
@@ -21,6 +21,7 @@ module blr_spi_slave (
   // FRAME RESET
   // Released by spi_cs_n itself without a synchronizer, because spi_sclk only
   // runs inside a transfer. The host leaves half a period before the first edge.
+  // After rst_n the SPI domain reset holds the frame until spi_cs_n has been high.
   logic frame_rst_n;
 
   assign frame_rst_n = rst_n & (~cs_n | test_mode);

@@ -16,14 +16,13 @@ module blr_zone_writer (
   output logic [31:0] zb_wr_data,
   output logic        engine_start,
   output logic [10:0] level_count,
-  output logic [16:0] field_cycles,
+  output logic        first_pair,           // first level pair of a field taken
   output logic        flag_short,
   output logic        flag_excess,
   output logic        flag_refused
 );
 
-  localparam logic [9:0]  PAIRS_PER_FIELD = 10'd960;
-  localparam logic [16:0] CYCLES_MAX = 17'h1FFFF;
+  localparam logic [9:0] PAIRS_PER_FIELD = 10'd960;
 
   // WRITE POINTER SYNCHRONIZER
   logic [3:0] write_gray_sync;
@@ -164,24 +163,9 @@ module blr_zone_writer (
     end
   end
 
-  // FIELD TIMER
-  logic timer_running;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timer_running <= 1'b0;
-      field_cycles <= 17'd0;
-    end else if (pair_done && pair_base == 10'd0) begin
-      timer_running <= 1'b1;
-      field_cycles <= 17'd1;
-    end else if (timer_running) begin
-      if (field_done) begin
-        timer_running <= 1'b0;
-      end
-      if (field_cycles != CYCLES_MAX) begin
-        field_cycles <= field_cycles + 17'd1;
-      end
-    end
-  end
+  // FIELD START
+  // The field timer lives in the registers, under rst_n alone, so that a zone
+  // soft reset during the engine run leaves its measurement.
+  assign first_pair = pair_done & (pair_base == 10'd0);
 
 endmodule

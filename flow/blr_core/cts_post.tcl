@@ -224,6 +224,103 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 954 "$resized clock buffers sized up, $buffered gate clones given a buffer, for clock pin slew."
 
+# SINKS ACROSS A MACRO
+# A leaf whose driver and register lie on opposite sides of an SRAM has to be
+# routed round it. Two SPI registers across the tap memory read 170 ps of
+# clock slew at the typical corner once routed, against the 150 ps limit,
+# where the placement estimate had given 126 ps at the slow corner. Such a
+# register moves to the nearest leaf of the same tree on its own side that
+# has room for it.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc across_macro {x1 y1 x2 y2} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    set inside_x [expr {min($x1, $x2) >= $left && max($x1, $x2) <= $right}]
+    set inside_y [expr {min($y1, $y2) >= $bottom && max($y1, $y2) <= $top}]
+    if {$inside_x && min($y1, $y2) < $bottom && max($y1, $y2) > $top} {
+      return 1
+    }
+    if {$inside_y && min($x1, $x2) < $left && max($x1, $x2) > $right} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Leaf nets: clock nets that a tree buffer drives, by the net at the top of
+# their buffer chain, which is the root, a gate's output or a clock mux's.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver == "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  dict lappend leaves [lindex [tree_path $net] end] $net
+}
+
+set moved 0
+dict for {source nets} $leaves {
+  foreach net $nets {
+    set driver [net_driver $net]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] || ![$iterm isClocked]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      if {![across_macro $driver_x $driver_y $sink_x $sink_y]} {
+        continue
+      }
+      set best "NULL"
+      set best_distance 1e18
+      foreach other $nets {
+        if {$other == $net || [llength [$other getITerms]] > 8} {
+          continue
+        }
+        lassign [[net_driver $other] getAvgXY] found other_x other_y
+        if {[across_macro $other_x $other_y $sink_x $sink_y]} {
+          continue
+        }
+        set distance [expr {abs($other_x - $sink_x) + abs($other_y - $sink_y)}]
+        if {$distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best == "NULL"} {
+        utl::warn FLW 1022 "No leaf on the near side of a macro for [[$iterm getInst] getName]."
+        continue
+      }
+      utl::info FLW 1021 [format "%s moved from %s to %s, %.1f um away." [[$iterm getInst] getName] \
+        [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+}
+estimate_parasitics -placement
+utl::info FLW 1023 "$moved clock sinks moved off leaves that cross a macro."
+
 # PORT REGISTER SKEW
 balance_port_registers $block 0.3 0.12
 estimate_parasitics -placement
