@@ -231,11 +231,11 @@ utl::info FLW 954 "$resized clock buffers sized up, $buffered gate clones given 
 # where the placement estimate had given 126 ps at the slow corner. Such a
 # register moves to the nearest leaf of the same tree on its own side that
 # has room for it.
-set macro_boxes {}
+set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 
