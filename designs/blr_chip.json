@@ -73,7 +73,9 @@
       "+test=taps_during_engine",
       "+test=resets +seed=1",
       "+test=lines +seed=2",
-      "+test=force"
+      "+test=force",
+      "+test=zone_reset_field",
+      "+test=engine_reset_lum"
     ],
     "defines": [
       "BLR_TB_CHIP"

@@ -22,6 +22,8 @@ module blr_tb;
 
 `ifdef BLR_TB_CHIP
   blr_chip dut (
+`elsif BLR_TB_LANES6
+  blr_core #(.LANES(6)) dut (
 `else
   blr_core dut (
 `endif
@@ -57,6 +59,16 @@ module blr_tb;
   localparam int SOFT_STOP_CYCLES = 19;     // access plus three cycles until the part stops
   localparam int RESTART_GUARD = 10;        // bytes keep this far from a restart
   localparam int TAP_WORDS = 256;
+  localparam int SELECT_EDGES = 10;         // tcon_clk edges of spi_cs_n high after rst_n rises
+
+  // Field length at the full port rate, from the engine steps of the lane count
+`ifdef BLR_TB_LANES6
+  localparam int LANES = 6;
+  localparam int FIELD_CYCLES_ABOUT = 37450;
+`else
+  localparam int LANES = 8;
+  localparam int FIELD_CYCLES_ABOUT = 31100;
+`endif
 
   localparam logic [15:0] A_ID = 16'h0000;
   localparam logic [15:0] A_CONTROL = 16'h0001;
@@ -169,6 +181,9 @@ module blr_tb;
   real         spi_lag_ns = 50.0;
   real         spi_gap_ns = 100.0;
   bit          spi_active = 1'b0;
+  int          select_edges = 0;          // tcon_clk edges with spi_cs_n high since rst_n rose
+  real         reset_rise_ns = 0.0;
+  real         select_rise_ns = 0.0;
   logic [31:0] control_shadow = 32'h0;
   logic [31:0] tap_shadow [TAP_WORDS];
   bit          tap_known [TAP_WORDS];
@@ -524,6 +539,37 @@ module blr_tb;
     if (judging && rst_n && lum_clk !== 1'b0) fail("lum_clk is high in the low phase of tcon_clk");
   end
 
+  // LUMINANCE EDGES
+  // lum_valid and lum_data change once at a rising edge of lum_clk and nowhere else, rst_n aside.
+  // In zero-delay simulation an asynchronous clear that an edge sets off lands in the time step
+  // of that edge, after the edge's own update, so it shows as a second change at the edge.
+  int  lum_changes = 0;
+  real lum_first_change_ns = 0.0;
+  real lum_last_change_ns = 0.0;
+  int  lum_resets_seen = 0;
+
+  always @(lum_valid or lum_data) begin
+    if (lum_changes == 0) lum_first_change_ns = $realtime;
+    lum_last_change_ns = $realtime;
+    lum_changes = lum_changes + 1;
+  end
+
+  always @(posedge lum_clk) begin
+    real edge_ns;
+    edge_ns = $realtime;
+    #(period_ns / 4.0);
+    if (judging && rst_n && reset_count == lum_resets_seen && lum_changes > 0) begin
+      if (lum_first_change_ns != edge_ns || lum_last_change_ns != edge_ns)
+        fail($sformatf("lum_valid or lum_data changes at %0.3f ns, away from the rising edge of lum_clk at %0.3f ns",
+                       (lum_first_change_ns != edge_ns) ? lum_first_change_ns : lum_last_change_ns, edge_ns));
+      else if (lum_changes > 1)
+        fail($sformatf("lum_valid or lum_data changes %0d times at the rising edge of lum_clk at %0.3f ns",
+                       lum_changes, edge_ns));
+    end
+    lum_changes = 0;
+    lum_resets_seen = reset_count;
+  end
+
   // TIMING HELPERS
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge tcon_clk);
@@ -577,6 +623,8 @@ module blr_tb;
       #20.0;
       start_clocks();
       expect_quiet("first rst_n with the clocks stopped");
+    end else begin
+      spi_wait_release();
     end
   endtask
 
@@ -692,6 +740,26 @@ module blr_tb;
   // Mode 0 at 10 MHz: MOSI moves 10 ns after a falling edge, MISO is sampled just before each
   // rising edge. A write to CONTROL is noted at its 56th edge, because the soft resets act
   // within a few cycles of it.
+
+  // release edges, none within 1 ns of rst_n or spi_cs_n rising
+  always @(posedge rst_n) reset_rise_ns = $realtime;
+  always @(posedge spi_cs_n) select_rise_ns = $realtime;
+  always @(negedge rst_n) select_edges = 0;
+
+  always @(posedge tcon_clk) begin
+    if (rst_n && spi_cs_n && select_edges < SELECT_EDGES && $realtime >= reset_rise_ns + 1.0
+        && $realtime >= select_rise_ns + 1.0)
+      select_edges = select_edges + 1;
+  end
+
+  // The first transfer after rst_n starts 1 ns after the last edge that it needs
+  task automatic spi_wait_release();
+    if (select_edges < SELECT_EDGES) begin
+      wait (select_edges >= SELECT_EDGES);
+      #1.0;
+    end
+  endtask
+
   function automatic void control_written(input logic [31:0] value, input int edge_cycle);
     bit engine_before;
     engine_before = control_shadow[1];
@@ -716,15 +784,19 @@ module blr_tb;
     bits = '0;
     resets_before = reset_count;
     if (spi_active) fail("two SPI transfers at once in the bench");
+    if (select_edges < SELECT_EDGES)
+      fail($sformatf("bench starts a transfer after %0d of %0d tcon_clk edges with spi_cs_n high past rst_n",
+                     select_edges, SELECT_EDGES));
     spi_active = 1'b1;
     if (judging && judge && spi_miso !== 1'b0) fail("spi_miso is not 0 while spi_cs_n is high");
     spi_cs_n = 1'b0;
     spi_mosi = tx[count - 1];
     #50.0;
     for (int i = 1; i <= count; i++) begin
-      // after a reset inside the frame its remaining bits have no known framing
       if (judging && judge && reset_count == resets_before && (i < data_first || i > data_last) && spi_miso !== 1'b0)
         fail($sformatf("spi_miso is 1 before rising edge %0d, outside read data", i));
+      if (judging && judge && reset_count != resets_before && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso is 1 before rising edge %0d, in the rest of a frame cut by rst_n", i));
       bits[count - i] = spi_miso;
       spi_sclk = 1'b1;
       spi_edge_cycle[i] = cycle;
@@ -950,6 +1022,92 @@ module blr_tb;
     spi_frame(tx, count, rx, 999, 0);
   endtask
 
+  // RST_N CUTTING A FRAME
+  // rst_n falls 20 ns after rising edge cut and stays low for its minimum of 40 ns, while the host
+  // goes on clocking the rest of the frame with spi_cs_n low. The rest must do nothing and leave
+  // spi_miso at 0.
+  task automatic spi_cut_frame(input logic [159:0] tx, input int count, input int cut, input int data_first,
+                               input int data_last, output logic [159:0] rx);
+    real gap_ns;
+    gap_ns = spi_gap_ns;
+    spi_gap_ns = 0.0;
+    fork
+      spi_frame(tx, count, rx, data_first, data_last);
+      begin
+        repeat (cut) @(posedge spi_sclk);
+        #20.0;
+        rst_n = 1'b0;
+        #40.0;
+        rst_n = 1'b1;
+        reset_rise_cycle = cycle;
+        while (!spi_cs_n) begin
+          if (spi_miso !== 1'b0) fail($sformatf("spi_miso rises in a frame cut by rst_n after bit %0d", cut));
+          @(spi_miso or spi_cs_n);
+        end
+      end
+    join
+    spi_gap_ns = gap_ns;
+  endtask
+
+  // Each cut frame goes on with a whole transfer that would act if the cut restarted the frame, and
+  // the first transfer after it comes at the earliest moment.
+  task automatic spi_reset_frames();
+    logic [159:0] tx;
+    logic [159:0] rx;
+    reg_write(A_TAP + 16'hAB, 32'h1111_1111);
+    reg_expect(A_TAP + 16'hAB, 32'h1111_1111, "tap word 0xAB before the cut frames");
+
+    // read command cut after its eighth bit, then a write
+    tx = '0;
+    tx[63:0] = {CMD_READ, CMD_WRITE, A_TAP + 16'hAB, 32'h2222_2222};
+    spi_cut_frame(tx, 64, 8, 999, 0, rx);
+    spi_wait_release();
+    reg_expect(A_TAP + 16'hAB, 32'h1111_1111, "first read after a read command cut by rst_n and a write in its frame");
+    expect_reset_values("after a frame cut by rst_n");
+    reg_expect(A_LUM_FORCE, 0, "LUM_FORCE after a frame cut by rst_n");
+
+    // write cut after its address, then a write
+    tx = '0;
+    tx[79:0] = {CMD_WRITE, A_TAP + 16'hAB, CMD_WRITE, A_TAP + 16'hAB, 32'h5555_5555};
+    spi_cut_frame(tx, 80, 24, 999, 0, rx);
+    spi_wait_release();
+    reg_write(A_TAP + 16'hAC, 32'h6666_6666);
+    reg_expect(A_TAP + 16'hAC, 32'h6666_6666, "first write after a write cut by rst_n after its address");
+    reg_expect(A_TAP + 16'hAB, 32'h1111_1111, "tap word after a write cut by rst_n after its address and a write");
+
+    // CONTROL write cut in its data, then a LUM_FORCE write
+    tx = '0;
+    tx[95:0] = {CMD_WRITE, A_CONTROL, 16'h0000, CMD_WRITE, A_LUM_FORCE, F_ENABLE | 32'h3FF};
+    spi_cut_frame(tx, 96, 40, 999, 0, rx);
+    spi_wait_release();
+    reg_expect(A_CONTROL, 0, "first read after a CONTROL write cut by rst_n in its data");
+    reg_expect(A_LUM_FORCE, 0, "LUM_FORCE written in the rest of a frame cut by rst_n");
+
+    // read cut in its data, then a read of ID
+    tx = '0;
+    tx[103:0] = {CMD_READ, A_ID, 8'h00, 8'h00, CMD_READ, A_ID, 8'h00, 32'h0};
+    spi_cut_frame(tx, 104, 40, 33, 40, rx);
+    if (rx[71:64] !== ID_VALUE[31:24])
+      fail($sformatf("read of ID returns 0x%02h before rst_n cut it, expected 0x%02h", rx[71:64], ID_VALUE[31:24]));
+    spi_wait_release();
+    reg_expect(A_ID, ID_VALUE, "first read after a read cut by rst_n in its data and a read in its frame");
+
+    // frame cut after its first bit, then a write
+    tx = '0;
+    tx[56:0] = {1'b0, CMD_WRITE, A_TAP + 16'hAB, 32'h7777_7777};
+    spi_cut_frame(tx, 57, 1, 999, 0, rx);
+    spi_wait_release();
+    reg_expect(A_TAP + 16'hAB, 32'h1111_1111, "first read after a frame cut by rst_n after its first bit and a write");
+    reg_expect(A_TAP + 16'hAC, 32'h6666_6666, "tap word 0xAC after the cut frames");
+    expect_reset_values("after the cut frames");
+    note("frames cut by rst_n pass");
+  endtask
+
+  task automatic test_spi_reset();
+    power_up();
+    spi_reset_frames();
+  endtask
+
   task automatic test_spi();
     logic [31:0] value;
     logic [159:0] tx;
@@ -965,9 +1123,9 @@ module blr_tb;
                                    16'h0200, 16'h02FF, 16'h0300, 16'h1000, 16'h1001, 16'h1006, 16'h1100,
                                    16'h11FF, 16'h4000, 16'h8000, 16'h8001, 16'h8100, 16'hFFFF};
 
-    // transfer as rst_n ends
+    // transfer at the earliest moment after rst_n
     power_up();
-    reg_expect(A_ID, ID_VALUE, "ID read at the first moment after reset");
+    reg_expect(A_ID, ID_VALUE, "ID read at the earliest moment after reset");
     expect_reset_values("reset values");
     note("first transfer after reset and reset values pass");
 
@@ -1118,6 +1276,9 @@ module blr_tb;
     expect_reset_values("after rst_n during a transfer");
     note("rst_n during a transfer passes");
 
+    // rst_n cutting a frame that goes on
+    spi_reset_frames();
+
     // flags and write-1-to-clear
     wait_cycles(RESTART_GUARD);
     for (int i = 0; i < 3; i++) zone_byte(8'(8'h11 * i));
@@ -1246,6 +1407,7 @@ module blr_tb;
       end
     join
     wait_cycles(10);
+    spi_wait_release();
     fields_done = 0;
     reg_expect(A_LEVEL_COUNT, 0, "LEVEL_COUNT after rst_n in a burst");
     send_field(FIELD_B);
@@ -1530,6 +1692,7 @@ module blr_tb;
     join
     traffic_stop = 1'b0;
     wait_cycles(5);
+    spi_wait_release();
     expect_reset_values("after random traffic and rst_n");
     reg_expect(A_TAP + 16'd250, 32'h2500_0250, "unused tap word after random traffic");
     wait_cycles(RESTART_GUARD);
@@ -1539,7 +1702,10 @@ module blr_tb;
     // first SPI transfer and first zone byte at their earliest moment after rst_n
     reset_pulse(40.0);
     fork
-      reg_expect(A_ID, ID_VALUE, "ID read at the first moment after rst_n");
+      begin
+        spi_wait_release();
+        reg_expect(A_ID, ID_VALUE, "ID read at the earliest moment after rst_n");
+      end
       begin
         @(posedge zone_clk);
         @(posedge zone_clk);
@@ -2138,6 +2304,7 @@ module blr_tb;
     tcon_start(1'b0, 1'b1, EXACT_GAP);
     wait_cycles(300);
     reset_pulse(40.0);
+    spi_wait_release();
     reg_expect(A_LUM_FORCE, 0, "LUM_FORCE after rst_n");
     expect_reset_values("after rst_n while forced");
 
@@ -2175,6 +2342,186 @@ module blr_tb;
     note($sformatf("%0d forced lines seen whole", forced_lines));
   endtask
 
+  // ZONE SOFT RESET DURING THE ENGINE RUN
+  // FIELD_CYCLES counts from the first level pair that the core takes, which is the third byte
+  // of the field through the zone FIFO.
+  localparam int PAIR_CYCLES = 4;           // third byte after the first at the full port rate
+  localparam int CROSSING_CYCLES = 16;       // zone FIFO and pair assembly, at most
+
+  task automatic test_zone_reset_field();
+    int reference;
+    int last_byte;
+    int pair_edge;
+    int reset_edge;
+    int done_after;
+    int done_by;
+    int low;
+    int high;
+    logic [31:0] value;
+    load_case(WORKLOAD);
+    load_case(FIELD_B);
+    power_up(1'b1);
+    load_taps(WORKLOAD);
+
+    // reference field with no soft reset
+    wait_cycles(RESTART_GUARD);
+    send_field(WORKLOAD);
+    reg_read(A_FIELD_CYCLES, value);
+    reference = value;
+    if (reference < FIELD_CYCLES_ABOUT - FIELD_CYCLES_ABOUT / 100
+        || reference > FIELD_CYCLES_ABOUT + FIELD_CYCLES_ABOUT / 100)
+      fail($sformatf("FIELD_CYCLES of a field at the full port rate is %0d, not about %0d with %0d lanes", reference,
+                     FIELD_CYCLES_ABOUT, LANES));
+    run_frame(WORKLOAD, -1, 8, 1'b1);
+    reg_expect(A_STATUS, 0, "STATUS after the reference field");
+
+    // next field at the full port rate and one byte past it
+    wait_cycles(RESTART_GUARD);
+    send_levels(FIELD_B, 0, FIELD_BYTES);
+    last_byte = zone_last_cycle;
+    pair_edge = zone_first_cycle + PAIR_CYCLES;
+    send_random_bytes(1);
+    wait_until_cycle(last_byte + 780);
+    reg_expect(A_STATUS, S_BUSY | S_EXCESS, "STATUS before the zone soft reset", S_BUSY | S_ACTIVE | S_FLAGS);
+
+    // zone soft reset about 2,000 cycles after the last byte
+    reg_write(A_CONTROL, 32'h1);
+    reset_edge = spi_edge_cycle[56];
+    reg_write(A_CONTROL, 32'h0);
+    note($sformatf("zone soft reset from %0d to %0d cycles after the last byte", reset_edge - last_byte,
+                   spi_edge_cycle[56] - last_byte));
+    reg_expect(A_STATUS, S_BUSY | S_EXCESS, "STATUS after the zone soft reset in the engine run",
+               S_BUSY | S_ACTIVE | S_FLAGS);
+    reg_expect(A_FIELD_COUNT, 1, "FIELD_COUNT after the zone soft reset in the engine run");
+    reg_expect(A_FIELD_CYCLES, reference, "FIELD_CYCLES of the last field after the zone soft reset");
+    reg_expect(A_LEVEL_COUNT, 0, "LEVEL_COUNT after the zone soft reset");
+
+    // completion between the last busy read and the first idle one
+    done_after = last_byte;
+    forever begin
+      reg_read(A_STATUS, value);
+      if ((value & S_BUSY) == 0) begin
+        done_by = spi_edge_cycle[24] + ACCESS_CYCLES;
+        break;
+      end
+      done_after = spi_edge_cycle[24];
+      if (cycle - zone_first_cycle > FIELD_LIMIT + 20000)
+        fail($sformatf("ENGINE_BUSY is still 1 %0d cycles after the first byte", cycle - zone_first_cycle));
+    end
+    fields_done = 2;
+    reg_expect(A_STATUS, S_EXCESS, "STATUS after the field that outlasted the zone soft reset",
+               S_BUSY | S_ACTIVE | S_FLAGS);
+    reg_expect(A_FIELD_COUNT, 2, "FIELD_COUNT after the field that outlasted the zone soft reset");
+    reg_read(A_FIELD_CYCLES, value);
+    low = done_after - pair_edge - CROSSING_CYCLES;
+    high = done_by - pair_edge;
+    if (int'(value) < low || int'(value) > high)
+      fail($sformatf("FIELD_CYCLES reads %0d after a zone soft reset in the engine run, the bench saw %0d to %0d",
+                     value, low, high));
+    if (int'(value) < reference - 4 || int'(value) > reference + 4)
+      fail($sformatf("FIELD_CYCLES reads %0d after a zone soft reset in the engine run and %0d without", value,
+                     reference));
+    note($sformatf("FIELD_CYCLES %0d after a zone soft reset in the engine run, %0d without, bench window %0d to %0d",
+                   value, reference, low, high));
+    reg_write(A_STATUS, S_FLAGS);
+
+    // the field shows in the next frame
+    run_frame(FIELD_B, -1, 2, 1'b1);
+    reg_expect(A_STATUS, 0, "STATUS after the frame of the field", S_FLAGS);
+    reg_expect(A_FIELD_COUNT, 2, "FIELD_COUNT after the frame");
+  endtask
+
+  // ENGINE SOFT RESET IN AN ACTIVE LINE
+  // Line 0 of the workload is exact, and CONTROL = 2 has its 56th bit near word stop_word. Every
+  // word up to the clear is checked, and the clear must come at an edge from 1 to 17 cycles after
+  // the 56th bit, since the write takes effect within 16 cycles.
+  task automatic engine_stop_in_line(input int stop_word, input real phase_ns);
+    int slot;
+    int row;
+    int first_edge;
+    int stop_cycle;
+    int clear_edge;
+    int edge_56;
+    int word;
+    check_case = WORKLOAD;
+    line_pick[0] = 1'b1;
+    tcon_start(1'b0, 1'b1, EXACT_GAP);
+    tcon_start(1'b1, 1'b0, FULL_LINE);
+    slot = (start_total - 1) % 16;
+    row = start_row[slot];
+    first_edge = start_edge[slot];
+    if (start_line[slot] != 0 || row < 0) fail("line 0 ahead of the engine soft reset has no exact words");
+
+    // 56th bit 50 ns plus 55 periods after spi_cs_n falls
+    wait_until_cycle(first_edge + LATENCY + stop_word - 555);
+    #(phase_ns);
+    stop_cycle = 32'h7FFF_FFFF;
+    clear_edge = -1;
+    fork
+      begin
+        reg_write(A_CONTROL, 32'h2);
+        stop_cycle = spi_edge_cycle[56] + ACCESS_CYCLES + 4;
+      end
+      while (cycle < stop_cycle) begin
+        @(negedge tcon_clk);
+        word = cycle - first_edge - LATENCY;
+        if (clear_edge >= 0) begin
+          if (lum_valid)
+            fail($sformatf("lum_valid is high %0d cycles after the engine soft reset cleared it", cycle - clear_edge));
+        end else if (!lum_valid) begin
+          clear_edge = cycle;
+        end else if (word >= LINE_WORDS || lum_data !== lum_store[row * LINE_WORDS + word]) begin
+          fail($sformatf("word %0d of line 0 is 0x%05h ahead of the engine soft reset, expected 0x%05h", word,
+                         lum_data, lum_store[row * LINE_WORDS + word]));
+        end
+      end
+    join
+    edge_56 = spi_edge_cycle[56];
+    check_case = -1;
+    line_pick[0] = 1'b0;
+    if (clear_edge < 0) fail("lum_valid stays high after CONTROL = 2");
+    if (clear_edge <= edge_56 || clear_edge > edge_56 + ACCESS_CYCLES + 1)
+      fail($sformatf("words end at edge %0d after the 56th bit of CONTROL = 2, not from 1 to %0d",
+                     clear_edge - edge_56, ACCESS_CYCLES + 1));
+    note($sformatf("engine soft reset: last word %0d of line 0, outputs 0 from edge %0d after the 56th bit",
+                   clear_edge - 1 - first_edge - LATENCY, clear_edge - edge_56));
+
+    // starts under the reset give no words
+    reg_expect(A_CONTROL, 32'h2, "CONTROL under the engine soft reset");
+    blank_lines(2, 100);
+    tcon_start(1'b1, 1'b0, 100);
+    wait_cycles(50);
+    reg_expect(A_LINE, ACTIVE_LINES, "LINE after starts under the engine soft reset");
+    reg_expect(A_STATUS, 0, "STATUS under the engine soft reset", S_BUSY | S_ACTIVE);
+    reg_write(A_CONTROL, 32'h0);
+  endtask
+
+  task automatic test_engine_reset_lum();
+    int checked_before;
+    load_case(WORKLOAD);
+    power_up(1'b1);
+    load_taps(WORKLOAD);
+    wait_cycles(RESTART_GUARD);
+    send_field(WORKLOAD);
+    tcon_next_edge = cycle + 2;
+    for (int i = 0; i < 4; i++) engine_stop_in_line(600 + 67 * i, 2.5 * i);
+
+    // exact lines after the last release
+    check_case = WORKLOAD;
+    line_pick[0] = 1'b1;
+    line_pick[1] = 1'b1;
+    checked_before = lines_checked;
+    tcon_start(1'b0, 1'b1, EXACT_GAP);
+    tcon_start(1'b1, 1'b0, EXACT_GAP);
+    tcon_start(1'b0, 1'b1, EXACT_GAP);
+    wait_cycles(LINE_WORDS + LATENCY + 3);
+    if (lines_checked != checked_before + 2) fail("lines 0 and 1 after the engine soft resets were not checked");
+    check_case = -1;
+    line_pick[0] = 1'b0;
+    line_pick[1] = 1'b0;
+    reg_expect(A_FIELD_COUNT, fields_done, "FIELD_COUNT after the engine soft resets");
+  endtask
+
   // MAIN
   int watchdog_us = 1000;
 
@@ -2196,6 +2543,11 @@ module blr_tb;
     end
     for (int i = 0; i <= 160; i++) spi_edge_cycle[i] = 0;
 
+`ifdef BLR_TB_CHIP
+`ifdef BLR_TB_LANES6
+    fail("blr_chip has 8 lanes, so BLR_TB_LANES6 is for blr_core alone");
+`endif
+`endif
     case (test_name)
       "workload": watchdog_us = 6000;
       "spi": watchdog_us = 8000;
@@ -2206,6 +2558,9 @@ module blr_tb;
       "resets": watchdog_us = 10000;
       "lines": watchdog_us = 6000;
       "force": watchdog_us = 10000;
+      "spi_reset": watchdog_us = 1000;
+      "zone_reset_field": watchdog_us = 6000;
+      "engine_reset_lum": watchdog_us = 4000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2238,6 +2593,9 @@ module blr_tb;
           "resets": test_resets();
           "lines": test_lines();
           "force": test_force();
+          "spi_reset": test_spi_reset();
+          "zone_reset_field": test_zone_reset_field();
+          "engine_reset_lum": test_engine_reset_lum();
           default: ;
         endcase
         wait_cycles(20);
