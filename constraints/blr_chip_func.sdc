@@ -74,4 +74,7 @@ if {[llength [get_cells -quiet u_core/*]]} {
     set_max_delay 10 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
+
+  # The core's synchronizer of spi_cs_n for the SPI domain's release, as in the core's constraints
+  set_false_path -setup -from [get_ports spi_cs_n] -to [get_pins {u_core/u_spi_bridge/u_select_sync/stage1*/D}]
 }

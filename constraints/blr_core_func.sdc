@@ -94,6 +94,11 @@ foreach {launch capture} {zone_clk core_clk core_clk zone_clk spi_clk core_clk c
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
+# spi_cs_n also enters the core domain, at the first stage of the synchronizer that releases the SPI domain. Its
+# input delay belongs to spi_clk and would count against the core_clk bound, so that one path has no setup check.
+# Only the spi_cs_n high time of at least 50 ns bears on it, against a pad and wire of a few ns.
+set_false_path -setup -from [get_ports spi_cs_n] -to [get_pins {u_spi_bridge/u_select_sync/stage1*/D}]
+
 # The SPI domain's reset comes from a core_clk register that rises only while spi_cs_n holds the frame in reset or
 # within 3 core cycles after it falls, at least 20 ns before the first spi_sclk edge. The core_clk to spi_clk bound
 # above is therefore its recovery check, and removal needs none.

@@ -353,6 +353,7 @@ Resets
 ------
 
 ``rst_n`` asserts asynchronously in all domains, whether or not the clocks run, and the block releases the core and zone domains through two-stage synchronizers.
+The SPI domain leaves reset only once the core has seen ``spi_cs_n`` high, so the host keeps ``spi_cs_n`` high for 10 edges of ``tcon_clk`` after ``rst_n`` rises, and a frame that ``rst_n`` cuts does nothing until ``spi_cs_n`` rises.
 The parent passes ``rst_n`` straight to the pin, with no synchronizer.
 
 .. list-table::
@@ -366,6 +367,8 @@ The parent passes ``rst_n`` straight to the pin, with no synchronizer.
      - 50 ns
    * - ``spi_cs_n`` falling to the first rising edge of ``spi_sclk``
      - 50 ns
+   * - ``spi_cs_n`` high after ``rst_n`` rises, before the first transfer
+     - 10 rising edges of ``tcon_clk``
    * - ``CONTROL.ZONE_RESET``, ``CONTROL.ENGINE_RESET``
      - set by one SPI write, cleared by the next
 
