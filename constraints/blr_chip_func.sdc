@@ -61,8 +61,10 @@ set_output_delay -clock spi_clk -min 0 [get_ports spi_miso]
 # The input delay only anchors rst_n to a clock for check_setup. Its paths are bounded below.
 set_input_delay -clock core_clk 0 [get_ports rst_n]
 
-# rst_n asserts asynchronously and reaches only the stages of the reset synchronizers, which release it on their own
-# clock, so its paths keep a one-period bound and no hold or removal check.
+# rst_n asserts asynchronously in every domain and is released through the reset synchronizers, except in the SPI
+# domain, where spi_sclk may run on in a frame that rst_n cut. There each register either has its reset value at its
+# input for the rest of that frame or is blocked by the frame validity flag, so a release next to an spi_sclk edge
+# changes nothing that acts. Its paths keep a one-period bound and no hold or removal check.
 set_max_delay 10 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -74,7 +76,4 @@ if {[llength [get_cells -quiet u_core/*]]} {
     set_max_delay 10 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
-
-  # The core's synchronizer of spi_cs_n for the SPI domain's release, as in the core's constraints
-  set_false_path -setup -from [get_ports spi_cs_n] -to [get_pins {u_core/u_spi_bridge/u_select_sync/stage1*/D}]
 }

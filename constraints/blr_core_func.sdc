@@ -81,8 +81,10 @@ set_output_delay -clock spi_clk -min 0 [get_ports spi_miso]
 # The input delay only anchors rst_n to a clock for check_setup. Its paths are bounded below.
 set_input_delay -clock core_clk 0 [get_ports rst_n]
 
-# rst_n asserts asynchronously and reaches only the stages of the reset synchronizers, which release it on their own
-# clock, so its paths keep a one-period bound and no hold or removal check.
+# rst_n asserts asynchronously in every domain and is released through the reset synchronizers, except in the SPI
+# domain, where spi_sclk may run on in a frame that rst_n cut. There each register either has its reset value at its
+# input for the rest of that frame or is blocked by the frame validity flag, so a release next to an spi_sclk edge
+# changes nothing that acts. Its paths keep a one-period bound and no hold or removal check.
 set_max_delay 10 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -93,12 +95,3 @@ foreach {launch capture} {zone_clk core_clk core_clk zone_clk spi_clk core_clk c
   set_max_delay 10 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
-
-# spi_cs_n also enters the core domain, at the first stage of the synchronizer that releases the SPI domain. Its
-# input delay belongs to spi_clk and would count against the core_clk bound, so that one path has no setup check.
-# Only the spi_cs_n high time of at least 50 ns bears on it, against a pad and wire of a few ns.
-set_false_path -setup -from [get_ports spi_cs_n] -to [get_pins {u_spi_bridge/u_select_sync/stage1*/D}]
-
-# The SPI domain's reset comes from a core_clk register that rises only while spi_cs_n holds the frame in reset or
-# within 3 core cycles after it falls, at least 20 ns before the first spi_sclk edge. The core_clk to spi_clk bound
-# above is therefore its recovery check, and removal needs none.

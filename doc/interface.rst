@@ -169,8 +169,7 @@ Reads have no side effects.
 Any other command, and any transfer that ends early, does nothing.
 Bits after the 56th of a write or the 64th of a read are ignored.
 ``spi_cs_n`` must be high for at least 50 ns between transfers and must fall at least 50 ns before the first rising edge of ``spi_sclk``.
-The first transfer after ``rst_n`` rises begins only once ``spi_cs_n`` has been high, with ``rst_n`` high, for at least 10 rising edges of ``tcon_clk``.
-After a frame that ``rst_n`` cut, those edges count from ``spi_cs_n`` rising.
+The first rising edge of ``spi_sclk`` of a transfer must also come at least 50 ns after ``rst_n`` rises.
 With ``tcon_clk`` running, the chip completes each access within 16 core cycles, well inside the dummy byte of a read (80 core cycles) and the shortest gap between transfers.
 
 Registers
@@ -289,7 +288,7 @@ Shared resources
      - takes effect within 16 core cycles of the 56th bit; a soft reset bit stops its part within 3 further cycles, and after the bit is cleared its part takes a line start from 20 core cycles and a byte from 20 core cycles plus 3 zone clock cycles
    * - soft reset during a transfer on its port
      - the transfer is lost from the reset on; nothing is taken while the bit is 1; the first byte or line start after release is taken normally
-   * - ``rst_n`` low during an SPI transfer
-     - the transfer is lost, and the rest of its frame does nothing even where ``spi_cs_n`` stays low; the first transfer that ``spi_cs_n`` frames after it has been high again works
+   * - ``rst_n`` low during an SPI transfer, from its first rising edge of ``spi_sclk`` on
+     - the transfer is lost, and the rest of its frame does nothing and keeps ``spi_miso`` at 0 even where ``spi_cs_n`` stays low; the next transfer that ``spi_cs_n`` frames works
    * - SPI write to ``LUM_FORCE`` against a line start
      - the window in Forced luminance decides the first line that the write applies to; no line mixes forced and field words

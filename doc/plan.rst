@@ -245,11 +245,7 @@ Resets
      - everything
      - core and zone reset synchronizers, 2 stages each
      - 40 ns low
-   * - SPI domain (``rst_n`` low)
-     - SPI frame logic, the bridge's held command, address and data, its SPI side handshake
-     - core domain register, once ``spi_cs_n`` has been seen high
-     - 40 ns low, then ``spi_cs_n`` high for 10 ``tcon_clk`` edges
-   * - SPI frame (``spi_cs_n`` high or SPI domain reset)
+   * - SPI frame (``spi_cs_n`` high or ``rst_n`` low)
      - SPI shift register, bit counter, command decode
      - recovery against ``spi_clk``
      - 50 ns high between transfers
@@ -268,10 +264,12 @@ A synchronizer releases its domain on the second rising edge of that domain's cl
 Counting the first rising edge that comes at least 1 ns after ``rst_n`` rises as edge 1, the core takes a line start at ``tcon_clk`` edge 3 or later and never at edge 2 or before, and the zone port likewise takes a byte at ``zone_clk`` edge 3 or later and never before.
 The zone domain stays in reset while ``zone_clk`` is stopped.
 ``spi_sclk`` runs only during a transfer, so the SPI frame is released by ``spi_cs_n`` falling, and the master must leave at least half an SPI period (50 ns) from ``spi_cs_n`` falling to the first rising edge of ``spi_sclk``.
-``rst_n`` clears the SPI domain through a register in the core domain (``u_spi_bridge/spi_released``), which the core reset synchronizer releases and which sets only once a two-stage synchronizer shows ``spi_cs_n`` high.
-A frame that ``rst_n`` cuts therefore stays in reset until ``spi_cs_n`` rises, and its remaining bits are never decoded.
-The register sets while ``spi_cs_n`` is high or at most 3 core cycles after it falls, which is at least 20 ns ahead of the first ``spi_sclk`` edge, so the release meets recovery against ``spi_clk`` with the one-period bound on paths from ``core_clk`` to ``spi_clk``.
-The host therefore keeps ``spi_cs_n`` high for 10 ``tcon_clk`` edges after ``rst_n`` rises, which covers both synchronizers and the register.
+``rst_n`` can rise inside a frame while ``spi_sclk`` runs on, so the slave keeps a frame validity flag in the SPI domain and acts on no edge that the flag does not pass.
+``select_seen`` is cleared only while ``spi_cs_n`` is high and ``frame_valid`` only by ``rst_n``, both set by edges, and an edge is valid if ``select_seen`` is still 0 (the frame's first edge) or ``frame_valid`` is 1.
+After a cut, ``frame_valid`` stays 0 for the rest of the frame, so no request, address strobe or read data comes from it, and the next frame's first edge is valid again.
+In a cut frame ``frame_valid`` loads its reset value at every edge, and so do the bridge's held request and acknowledge registers, whose inputs only requests change, so a release of ``rst_n`` next to an ``spi_sclk`` edge leaves each of them as it is.
+The shift, count and decode registers can be left unsettled by such a release, but only count bits that the flag blocks, and ``spi_cs_n`` clears them before the next frame.
+That is why the release of ``rst_n`` needs no removal check and only a one-period bound against ``spi_clk``.
 The command, address and data that the bridge holds are outside the frame reset, so ``spi_cs_n`` rising right after the last bit still completes a write.
 
 The registers are cleared only by ``rst_n``.

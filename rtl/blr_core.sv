@@ -155,7 +155,6 @@ module blr_core #(
   );
 
   // SPI AND REGISTERS
-  logic        spi_rst_n;
   logic        spi_address_strobe;
   logic        spi_read_request;
   logic        spi_write_request;
@@ -166,7 +165,7 @@ module blr_core #(
 
   blr_spi_slave u_spi_slave (
     .sclk           (spi_clk),
-    .rst_n          (spi_rst_n),
+    .rst_n          (rst_n),
     .test_mode      (test_mode),
     .cs_n           (spi_cs_n),
     .mosi           (spi_mosi),
@@ -189,9 +188,7 @@ module blr_core #(
 
   blr_spi_bridge u_spi_bridge (
     .spi_clk        (spi_clk),
-    .spi_cs_n       (spi_cs_n),
-    .test_mode      (test_mode),
-    .spi_rst_n      (spi_rst_n),
+    .spi_rst_n      (rst_n),
     .address_strobe (spi_address_strobe),
     .read_request   (spi_read_request),
     .write_request  (spi_write_request),

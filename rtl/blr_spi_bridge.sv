@@ -1,9 +1,7 @@
 // Request and acknowledge toggles between the SPI and core clock domains.
 module blr_spi_bridge (
   input  logic        spi_clk,
-  input  logic        spi_cs_n,
-  input  logic        test_mode,
-  output logic        spi_rst_n,            // SPI domain reset, not the frame reset
+  input  logic        spi_rst_n,            // rst_n, not the frame reset
   input  logic        address_strobe,
   input  logic        read_request,
   input  logic        write_request,
@@ -20,32 +18,6 @@ module blr_spi_bridge (
   input  logic        access_done,
   input  logic [31:0] access_rdata
 );
-
-  // SPI DOMAIN RELEASE
-  // The SPI domain leaves reset only once the core has seen spi_cs_n high after
-  // rst_n, so the rest of a frame that rst_n cut is never decoded. The release
-  // comes while spi_cs_n is high or within 3 core cycles of its fall, well
-  // before the first spi_sclk edge, which the host keeps 50 ns away.
-  logic select_idle;
-  logic spi_released;
-
-  blr_sync_bit u_select_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (spi_cs_n),
-    .q     (select_idle)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spi_released <= 1'b0;
-    end else if (select_idle) begin
-      spi_released <= 1'b1;
-    end
-  end
-
-  // scan shift takes rst_n, which the tester holds high
-  assign spi_rst_n = test_mode ? rst_n : spi_released;
 
   // HELD REQUEST, SPI DOMAIN
   // Kept out of the frame reset so that a write whose spi_cs_n rises right

@@ -1,7 +1,7 @@
 // SPI mode 0 shift logic, cleared by the chip select between transfers.
 module blr_spi_slave (
   input  logic        sclk,
-  input  logic        rst_n,                // SPI domain reset from the bridge
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        cs_n,
   input  logic        mosi,
@@ -21,10 +21,41 @@ module blr_spi_slave (
   // FRAME RESET
   // Released by spi_cs_n itself without a synchronizer, because spi_sclk only
   // runs inside a transfer. The host leaves half a period before the first edge.
-  // After rst_n the SPI domain reset holds the frame until spi_cs_n has been high.
   logic frame_rst_n;
 
   assign frame_rst_n = rst_n & (~cs_n | test_mode);
+
+  // FRAME VALIDITY
+  // rst_n can end inside a frame while spi_sclk runs on, and the rest of that
+  // frame must do nothing. select_seen is cleared only while spi_cs_n is high
+  // and frame_valid only by rst_n, so an edge is valid if it is the first since
+  // spi_cs_n was high or follows valid edges with no rst_n between. In a cut
+  // frame frame_valid takes its reset value at every edge, so a release of
+  // rst_n next to an edge cannot upset it, and the frame registers that it
+  // can upset only count bits that nothing acts on.
+  logic select_rst_n;
+  logic select_seen;
+  logic frame_valid;
+  logic valid_edge;
+
+  assign select_rst_n = test_mode ? rst_n : ~cs_n;
+  assign valid_edge = ~select_seen | frame_valid;
+
+  always_ff @(posedge sclk or negedge select_rst_n) begin
+    if (!select_rst_n) begin
+      select_seen <= 1'b0;
+    end else begin
+      select_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_valid <= 1'b0;
+    end else begin
+      frame_valid <= valid_edge;
+    end
+  end
 
   // BIT COUNTER AND RECEIVE SHIFT
   logic [6:0]  bit_count;                   // bits taken, stops at 64
@@ -60,9 +91,9 @@ module blr_spi_slave (
   // the same edge and spi_cs_n may rise right after it.
   assign address = {receive_shift[14:0], mosi};
   assign write_data = {receive_shift[30:0], mosi};
-  assign address_strobe = (is_write | is_read) & (bit_count == 7'd23);
-  assign read_request = is_read & (bit_count == 7'd23);
-  assign write_request = is_write & (bit_count == 7'd55);
+  assign address_strobe = valid_edge & (is_write | is_read) & (bit_count == 7'd23);
+  assign read_request = valid_edge & is_read & (bit_count == 7'd23);
+  assign write_request = valid_edge & is_write & (bit_count == 7'd55);
 
   // TRANSMIT SHIFT
   logic [31:0] transmit_shift;
@@ -87,7 +118,7 @@ module blr_spi_slave (
     if (!frame_rst_n) begin
       miso <= 1'b0;
     end else begin
-      miso <= read_out & transmit_shift[31];
+      miso <= valid_edge & read_out & transmit_shift[31];
     end
   end
 

@@ -119,16 +119,11 @@ from = ["u_zone_rx.fifo_bytes"]
 reason = "FIFO bytes, read by the core only once the synchronized write pointer shows them written"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["spi_cs_n"]
-to = ["u_spi_bridge.u_select_sync.*"]
-reason = "chip select seen in the core domain, which releases the SPI domain after rst_n only once it has been high"
-
-[[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_spi_bridge.spi_released"]
-reason = "SPI domain reset, set by rst_n and cleared only after the synchronized spi_cs_n was high, so while spi_cs_n holds the frame in reset or within 3 core cycles after it falls, at least 20 ns before the first spi_sclk edge that the host keeps 50 ns away; the path keeps the 10 ns bound from core_clk to spi_clk"
+from = ["rst_n"]
+to = ["u_spi_slave.*", "u_spi_bridge.access_addr", "u_spi_bridge.access_wdata", "u_spi_bridge.access_write", "u_spi_bridge.request_toggle", "u_spi_bridge.u_acknowledge_sync.*"]
+reason = "the SPI domain takes rst_n without a synchronizer, and spi_sclk may run on while rst_n rises in a frame that it cut; for the rest of that frame every SPI register has its reset value at its input or is blocked by the slave's frame validity flag, which loads its reset value at each edge, so a release next to an edge changes nothing that acts"
 
 [[crossing]]
 scheme = "reset"

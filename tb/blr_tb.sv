@@ -59,7 +59,6 @@ module blr_tb;
   localparam int SOFT_STOP_CYCLES = 19;     // access plus three cycles until the part stops
   localparam int RESTART_GUARD = 10;        // bytes keep this far from a restart
   localparam int TAP_WORDS = 256;
-  localparam int SELECT_EDGES = 10;         // tcon_clk edges of spi_cs_n high after rst_n rises
 
   // Field length at the full port rate, from the engine steps of the lane count
 `ifdef BLR_TB_LANES6
@@ -181,9 +180,6 @@ module blr_tb;
   real         spi_lag_ns = 50.0;
   real         spi_gap_ns = 100.0;
   bit          spi_active = 1'b0;
-  int          select_edges = 0;          // tcon_clk edges with spi_cs_n high since rst_n rose
-  real         reset_rise_ns = 0.0;
-  real         select_rise_ns = 0.0;
   logic [31:0] control_shadow = 32'h0;
   logic [31:0] tap_shadow [TAP_WORDS];
   bit          tap_known [TAP_WORDS];
@@ -623,8 +619,6 @@ module blr_tb;
       #20.0;
       start_clocks();
       expect_quiet("first rst_n with the clocks stopped");
-    end else begin
-      spi_wait_release();
     end
   endtask
 
@@ -741,25 +735,6 @@ module blr_tb;
   // rising edge. A write to CONTROL is noted at its 56th edge, because the soft resets act
   // within a few cycles of it.
 
-  // release edges, none within 1 ns of rst_n or spi_cs_n rising
-  always @(posedge rst_n) reset_rise_ns = $realtime;
-  always @(posedge spi_cs_n) select_rise_ns = $realtime;
-  always @(negedge rst_n) select_edges = 0;
-
-  always @(posedge tcon_clk) begin
-    if (rst_n && spi_cs_n && select_edges < SELECT_EDGES && $realtime >= reset_rise_ns + 1.0
-        && $realtime >= select_rise_ns + 1.0)
-      select_edges = select_edges + 1;
-  end
-
-  // The first transfer after rst_n starts 1 ns after the last edge that it needs
-  task automatic spi_wait_release();
-    if (select_edges < SELECT_EDGES) begin
-      wait (select_edges >= SELECT_EDGES);
-      #1.0;
-    end
-  endtask
-
   function automatic void control_written(input logic [31:0] value, input int edge_cycle);
     bit engine_before;
     engine_before = control_shadow[1];
@@ -784,9 +759,6 @@ module blr_tb;
     bits = '0;
     resets_before = reset_count;
     if (spi_active) fail("two SPI transfers at once in the bench");
-    if (select_edges < SELECT_EDGES)
-      fail($sformatf("bench starts a transfer after %0d of %0d tcon_clk edges with spi_cs_n high past rst_n",
-                     select_edges, SELECT_EDGES));
     spi_active = 1'b1;
     if (judging && judge && spi_miso !== 1'b0) fail("spi_miso is not 0 while spi_cs_n is high");
     spi_cs_n = 1'b0;
@@ -1030,7 +1002,7 @@ module blr_tb;
                                input int data_last, output logic [159:0] rx);
     real gap_ns;
     gap_ns = spi_gap_ns;
-    spi_gap_ns = 0.0;
+    spi_gap_ns = 50.0;
     fork
       spi_frame(tx, count, rx, data_first, data_last);
       begin
@@ -1050,7 +1022,7 @@ module blr_tb;
   endtask
 
   // Each cut frame goes on with a whole transfer that would act if the cut restarted the frame, and
-  // the first transfer after it comes at the earliest moment.
+  // the first transfer after it follows at the shortest gap.
   task automatic spi_reset_frames();
     logic [159:0] tx;
     logic [159:0] rx;
@@ -1061,7 +1033,6 @@ module blr_tb;
     tx = '0;
     tx[63:0] = {CMD_READ, CMD_WRITE, A_TAP + 16'hAB, 32'h2222_2222};
     spi_cut_frame(tx, 64, 8, 999, 0, rx);
-    spi_wait_release();
     reg_expect(A_TAP + 16'hAB, 32'h1111_1111, "first read after a read command cut by rst_n and a write in its frame");
     expect_reset_values("after a frame cut by rst_n");
     reg_expect(A_LUM_FORCE, 0, "LUM_FORCE after a frame cut by rst_n");
@@ -1070,7 +1041,6 @@ module blr_tb;
     tx = '0;
     tx[79:0] = {CMD_WRITE, A_TAP + 16'hAB, CMD_WRITE, A_TAP + 16'hAB, 32'h5555_5555};
     spi_cut_frame(tx, 80, 24, 999, 0, rx);
-    spi_wait_release();
     reg_write(A_TAP + 16'hAC, 32'h6666_6666);
     reg_expect(A_TAP + 16'hAC, 32'h6666_6666, "first write after a write cut by rst_n after its address");
     reg_expect(A_TAP + 16'hAB, 32'h1111_1111, "tap word after a write cut by rst_n after its address and a write");
@@ -1079,7 +1049,6 @@ module blr_tb;
     tx = '0;
     tx[95:0] = {CMD_WRITE, A_CONTROL, 16'h0000, CMD_WRITE, A_LUM_FORCE, F_ENABLE | 32'h3FF};
     spi_cut_frame(tx, 96, 40, 999, 0, rx);
-    spi_wait_release();
     reg_expect(A_CONTROL, 0, "first read after a CONTROL write cut by rst_n in its data");
     reg_expect(A_LUM_FORCE, 0, "LUM_FORCE written in the rest of a frame cut by rst_n");
 
@@ -1089,14 +1058,12 @@ module blr_tb;
     spi_cut_frame(tx, 104, 40, 33, 40, rx);
     if (rx[71:64] !== ID_VALUE[31:24])
       fail($sformatf("read of ID returns 0x%02h before rst_n cut it, expected 0x%02h", rx[71:64], ID_VALUE[31:24]));
-    spi_wait_release();
     reg_expect(A_ID, ID_VALUE, "first read after a read cut by rst_n in its data and a read in its frame");
 
     // frame cut after its first bit, then a write
     tx = '0;
     tx[56:0] = {1'b0, CMD_WRITE, A_TAP + 16'hAB, 32'h7777_7777};
     spi_cut_frame(tx, 57, 1, 999, 0, rx);
-    spi_wait_release();
     reg_expect(A_TAP + 16'hAB, 32'h1111_1111, "first read after a frame cut by rst_n after its first bit and a write");
     reg_expect(A_TAP + 16'hAC, 32'h6666_6666, "tap word 0xAC after the cut frames");
     expect_reset_values("after the cut frames");
@@ -1123,9 +1090,9 @@ module blr_tb;
                                    16'h0200, 16'h02FF, 16'h0300, 16'h1000, 16'h1001, 16'h1006, 16'h1100,
                                    16'h11FF, 16'h4000, 16'h8000, 16'h8001, 16'h8100, 16'hFFFF};
 
-    // transfer at the earliest moment after rst_n
+    // transfer as rst_n ends
     power_up();
-    reg_expect(A_ID, ID_VALUE, "ID read at the earliest moment after reset");
+    reg_expect(A_ID, ID_VALUE, "ID read at the first moment after reset");
     expect_reset_values("reset values");
     note("first transfer after reset and reset values pass");
 
@@ -1407,7 +1374,6 @@ module blr_tb;
       end
     join
     wait_cycles(10);
-    spi_wait_release();
     fields_done = 0;
     reg_expect(A_LEVEL_COUNT, 0, "LEVEL_COUNT after rst_n in a burst");
     send_field(FIELD_B);
@@ -1692,7 +1658,6 @@ module blr_tb;
     join
     traffic_stop = 1'b0;
     wait_cycles(5);
-    spi_wait_release();
     expect_reset_values("after random traffic and rst_n");
     reg_expect(A_TAP + 16'd250, 32'h2500_0250, "unused tap word after random traffic");
     wait_cycles(RESTART_GUARD);
@@ -1702,10 +1667,7 @@ module blr_tb;
     // first SPI transfer and first zone byte at their earliest moment after rst_n
     reset_pulse(40.0);
     fork
-      begin
-        spi_wait_release();
-        reg_expect(A_ID, ID_VALUE, "ID read at the earliest moment after rst_n");
-      end
+      reg_expect(A_ID, ID_VALUE, "ID read at the first moment after rst_n");
       begin
         @(posedge zone_clk);
         @(posedge zone_clk);
@@ -2304,7 +2266,6 @@ module blr_tb;
     tcon_start(1'b0, 1'b1, EXACT_GAP);
     wait_cycles(300);
     reset_pulse(40.0);
-    spi_wait_release();
     reg_expect(A_LUM_FORCE, 0, "LUM_FORCE after rst_n");
     expect_reset_values("after rst_n while forced");
 
