@@ -183,3 +183,33 @@ Each finding was checked against the files named and the work order was fixed be
      - About 100 ungated spare flops, each with its clock pin and its share of the tree at the full rate, could take 0.5 to 0.9 mW of the 0.99 mW left under the 15.0 mW goal.
      - The number of spare flops is sized against the goal from the tree database's estimate before routing.
      - the clock power of the tree database with and without spares (record blr_core_spares_1): 55 spare flops draw 0.228 mW and their share of the leaf buffers 0.087 mW on the first build's tree database; that build's sign-off gave 14.10 mW against release 2.0's 14.01 mW, and its ``goals`` check passed
+
+Reset faults after release 2.0
+------------------------------
+
+Three faults in the reset structure were shown with failing cases at the ports of release 2.0's RTL, which release 2.1 keeps.
+Each was checked against the RTL and the constraints named, and the plan's Resets section was fixed before the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - ``rst_n`` low for 40 ns just after the command byte of a read, with ``spi_cs_n`` held low: the frame reset ended with ``rst_n``, the slave took the rest of the frame as a new command, and a write of 0x22222222 reached tap word 0xAB, which keeps it through every reset. The SPI registers, the bridge's held command, address and data among them, also left reset at ``rst_n`` against a running ``spi_sclk``, and the crossing entry and constraints rested on a promise about ``spi_sclk`` that the interface does not make.
+     - A frame validity flag in the slave: ``select_seen``, cleared while ``spi_cs_n`` is high, and ``frame_valid``, cleared by ``rst_n``, let an edge act only if it is a frame's first or follows valid edges with no ``rst_n`` between. In a cut frame every SPI register then either has its reset value at its input or is blocked by the flag, so a release next to an edge changes nothing that acts, which the crossing entry and the SDC note on ``rst_n`` now state. A release from the core domain after a synchronized ``spi_cs_n`` was tried first and dropped, since ``spi_cs_n``'s 21.35 ns input delay on ``spi_clk`` leaves that crossing no bound within the 10 ns limit.
+     - bench ``spi`` at both levels and ``make bench-lanes6``: five frames cut by ``rst_n``, each followed in the same frame by a transfer that must do nothing, ``spi_miso`` held at 0 for the rest of each, and the next transfer. On the old RTL it fails with ``address 0x01ab reads 0x22222222, expected 0x11111111``. Sign-off ``crossings`` and ``constrained`` of the build in record blr_core_resets_1
+   * - F2
+     - medium
+     - A zone soft reset (``CONTROL`` = 1, then 0) while the engine runs: ``FIELD_CYCLES`` reads 0 for that field, because the field timer sat under the zone reset and the registers copied it at the field's end.
+     - The field timer moves into ``blr_csr`` under ``rst_n`` alone, started by the zone writer's first level pair. No other register that ``rst_n`` alone clears copies a value held under a soft reset; the status flags and ``FIELD_COUNT`` take one-cycle events, which the soft resets clear to 0.
+     - bench ``zone_reset_field`` at both levels and with 6 lanes: 31,118 cycles with 8 lanes and 37,455 with 6, within 4 cycles of the same field without the soft reset. On the old RTL it fails with ``FIELD_CYCLES reads 0 after a zone soft reset in the engine run``
+   * - F3
+     - high
+     - ``CONTROL`` = 2 during an active line: the luminance output registers were cleared through the whole engine reset tree, a path that no timing check sees because clear arcs are off, so ``lum_valid`` and the data bits could change inside the TCON's setup window one by one.
+     - The output registers stay under the core reset and clear on the engine reset bit at the next clock edge, so the pins change only on timed paths. The zone FIFO pointers are the other soft reset registers that a second domain samples; their samplers are under the same soft reset, which the plan states with its untimed margin.
+     - bench ``engine_reset_lum`` and a monitor in every test that allows one change of ``lum_valid`` and ``lum_data`` at each rising edge of ``lum_clk`` and none elsewhere. On the old RTL it fails with ``changes 2 times at the rising edge of lum_clk``. Sign-off ``slack`` at both corners and flat timing of the chip time the bus from its registers

@@ -353,7 +353,8 @@ Resets
 ------
 
 ``rst_n`` asserts asynchronously in all domains, whether or not the clocks run, and the block releases the core and zone domains through two-stage synchronizers.
-The SPI domain leaves reset only once the core has seen ``spi_cs_n`` high, so the host keeps ``spi_cs_n`` high for 10 edges of ``tcon_clk`` after ``rst_n`` rises, and a frame that ``rst_n`` cuts does nothing until ``spi_cs_n`` rises.
+The SPI domain takes ``rst_n`` without a synchronizer.
+A frame that ``rst_n`` cuts does nothing for the rest of its bits, even with ``spi_cs_n`` held low, and the first ``spi_sclk`` edge of a transfer comes at least 50 ns after ``rst_n`` rises.
 The parent passes ``rst_n`` straight to the pin, with no synchronizer.
 
 .. list-table::
@@ -367,8 +368,8 @@ The parent passes ``rst_n`` straight to the pin, with no synchronizer.
      - 50 ns
    * - ``spi_cs_n`` falling to the first rising edge of ``spi_sclk``
      - 50 ns
-   * - ``spi_cs_n`` high after ``rst_n`` rises, before the first transfer
-     - 10 rising edges of ``tcon_clk``
+   * - ``rst_n`` rising to the first rising edge of ``spi_sclk``
+     - 50 ns
    * - ``CONTROL.ZONE_RESET``, ``CONTROL.ENGINE_RESET``
      - set by one SPI write, cleared by the next
 
