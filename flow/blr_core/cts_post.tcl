@@ -230,7 +230,9 @@ utl::info FLW 954 "$resized clock buffers sized up, $buffered gate clones given 
 # clock slew at the typical corner once routed, against the 150 ps limit,
 # where the placement estimate had given 126 ps at the slow corner. Such a
 # register moves to the nearest leaf of the same tree on its own side that
-# has room for it.
+# has room for it and whose driver lies within 100 um. A sink with no such
+# leaf stays where it is, because a farther or higher net gave 0.21 ns of
+# slew at the slow corner in the first trial.
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -263,8 +265,10 @@ proc net_driver {net} {
   return "NULL"
 }
 
-# Leaf nets: clock nets that a tree buffer drives, by the net at the top of
-# their buffer chain, which is the root, a gate's output or a clock mux's.
+# Tree nets are the clock nets that a tree buffer drives, and leaves those of
+# them whose every load is a register, both by the net at the top of their
+# buffer chain, which is the root, a gate's output or a clock mux's.
+set tree_nets {}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] != "CLOCK"} {
@@ -274,52 +278,121 @@ foreach net [$block getNets] {
   if {$driver == "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  dict lappend leaves [lindex [tree_path $net] end] $net
+  set source [lindex [tree_path $net] end]
+  dict lappend tree_nets $source $net
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {$iterm != $driver && ([[[$iterm getInst] getMaster] isBlock] || ![$iterm isClocked])} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only && [llength [$net getITerms]] > 1 && [llength [$net getBTerms]] == 0} {
+    dict lappend leaves $source $net
+  }
 }
 
+# Nearest net of a list whose driver lies within reach of a point and on the
+# same side of every macro, with room for one more load.
+proc nearest_net {nets x y reach exclude} {
+  set best "NULL"
+  set best_distance 1e18
+  foreach net $nets {
+    if {$net == $exclude || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    lassign [[net_driver $net] getAvgXY] found net_x net_y
+    if {[across_macro $net_x $net_y $x $y]} {
+      continue
+    }
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$distance < $best_distance && $distance <= $reach} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {100.0 * $dbu}]
+set leaf_reach $reach
 set moved 0
+set stranded {}
+set emptied {}
 dict for {source nets} $leaves {
   foreach net $nets {
-    set driver [net_driver $net]
-    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [[net_driver $net] getAvgXY] found driver_x driver_y
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock] || ![$iterm isClocked]} {
+      if {[$iterm isOutputSignal]} {
         continue
       }
       lassign [$iterm getAvgXY] found sink_x sink_y
       if {![across_macro $driver_x $driver_y $sink_x $sink_y]} {
         continue
       }
-      set best "NULL"
-      set best_distance 1e18
-      foreach other $nets {
-        if {$other == $net || [llength [$other getITerms]] > 8} {
-          continue
-        }
-        lassign [[net_driver $other] getAvgXY] found other_x other_y
-        if {[across_macro $other_x $other_y $sink_x $sink_y]} {
-          continue
-        }
-        set distance [expr {abs($other_x - $sink_x) + abs($other_y - $sink_y)}]
-        if {$distance < $best_distance} {
-          set best $other
-          set best_distance $distance
-        }
-      }
+      lassign [nearest_net $nets $sink_x $sink_y $leaf_reach $net] best distance
       if {$best == "NULL"} {
-        utl::warn FLW 1022 "No leaf on the near side of a macro for [[$iterm getInst] getName]."
+        dict lappend stranded $net $iterm
         continue
       }
+      dict set emptied $net 1
       utl::info FLW 1021 [format "%s moved from %s to %s, %.1f um away." [[$iterm getInst] getName] \
-        [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        [$net getName] [$best getName] [expr {$distance / double($dbu)}]]
       $iterm disconnect
       $iterm connect $best
       incr moved
     }
   }
 }
+
+# A leaf left without loads loses its buffer.
+foreach net [dict keys $emptied] {
+  if {[llength [$net getITerms]] == 1 && ![dict exists $stranded $net]} {
+    set driver [[net_driver $net] getInst]
+    utl::info FLW 1025 "[$driver getName] removed with its empty leaf [$net getName]."
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+# Sinks with no leaf in reach get a buffer of their own at their centre, fed
+# from the nearest net of their tree on their side of the macro.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set added 0
+dict for {net sinks} $stranded {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set sum_x [expr {$sum_x + $sink_x}]
+    set sum_y [expr {$sum_y + $sink_y}]
+  }
+  set centre_x [expr {int($sum_x / [llength $sinks])}]
+  set centre_y [expr {int($sum_y / [llength $sinks])}]
+  set source [lindex [tree_path $net] end]
+  lassign [nearest_net [dict get $tree_nets $source] $centre_x $centre_y $reach $net] feed distance
+  if {$feed == "NULL"} {
+    utl::warn FLW 1022 "No tree net within reach on the near side of a macro for [llength $sinks] sinks of [$net getName]."
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "clock_side_buffer$added"]
+  set output [odb::dbNet_create $block "clock_side$added"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $output
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 1024 [format "clock_side_buffer%d drives %d sinks of %s from %s, %.1f um away." $added \
+    [llength $sinks] [$net getName] [$feed getName] [expr {$distance / double($dbu)}]]
+  incr added
+}
+global_connect
 estimate_parasitics -placement
-utl::info FLW 1023 "$moved clock sinks moved off leaves that cross a macro."
+utl::info FLW 1023 "$moved clock sinks moved off leaves that cross a macro, $added side buffers added."
 
 # PORT REGISTER SKEW
 balance_port_registers $block 0.3 0.12
