@@ -39,3 +39,12 @@ On release 2.0's RTL the new checks fail with these lines, the same at both leve
 On the repaired RTL ``FIELD_CYCLES`` reads 31,118 with 8 lanes, the same as the undisturbed reference field, and 37,455 with 6.
 In zero-delay simulation an asynchronous clear lands in the time step of the edge that starts it, so the luminance check sees it as a second change at that edge, and only where consecutive words differ (3 of the 4 trials on the old RTL).
 The gate-level runs use cell functions without delays, so they show the same and no more.
+
+Mutants
+-------
+
+The RTL change moved the mutant draw of ``blr_core``.
+``make function-core`` on the final RTL caught 27 of 30 in the whole draw and 18 of 20 in the control draw, both over the bar.
+Four survivors are release 2.0's (numbers 8, 16, 26 and 109 here, 8, 16, 27 and 111 in record blr_mutants_2), with the same faults and the same reading.
+One is new to the draw, number 112, ``u_csr.tap_req`` stuck at 1.
+It makes the tap memory port repeat the last host access in every cycle that the engine leaves free, which rewrites the same word with the same data or reads it again, so no value at the ports changes; the bench has no way to see it, and it stays listed.

@@ -230,9 +230,8 @@ utl::info FLW 954 "$resized clock buffers sized up, $buffered gate clones given 
 # clock slew at the typical corner once routed, against the 150 ps limit,
 # where the placement estimate had given 126 ps at the slow corner. Such a
 # register moves to the nearest leaf of the same tree on its own side that
-# has room for it and whose driver lies within 100 um. A sink with no such
-# leaf stays where it is, because a farther or higher net gave 0.21 ns of
-# slew at the slow corner in the first trial.
+# has room for it and whose driver lies within 100 um, because a farther or
+# higher net gave 0.21 ns of slew at the slow corner in a first trial.
 set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -356,7 +355,10 @@ foreach net [dict keys $emptied] {
 }
 
 # Sinks with no leaf in reach get a buffer of their own at their centre, fed
-# from the nearest net of their tree on their side of the macro.
+# from the nearest net of their tree on their side of the macro, or else from
+# their own leaf, so that only the buffer's input takes the long way round.
+# The limit of 150 ps holds at register clock pins, and a buffer input keeps
+# the 1.0 ns of the electrical limit.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set added 0
 dict for {net sinks} $stranded {
@@ -372,8 +374,9 @@ dict for {net sinks} $stranded {
   set source [lindex [tree_path $net] end]
   lassign [nearest_net [dict get $tree_nets $source] $centre_x $centre_y $reach $net] feed distance
   if {$feed == "NULL"} {
-    utl::warn FLW 1022 "No tree net within reach on the near side of a macro for [llength $sinks] sinks of [$net getName]."
-    continue
+    set feed $net
+    lassign [[net_driver $net] getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $centre_x) + abs($driver_y - $centre_y)}]
   }
   set buffer [odb::dbInst_create $block $buffer_master "clock_side_buffer$added"]
   set output [odb::dbNet_create $block "clock_side$added"]
