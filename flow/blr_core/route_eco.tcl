@@ -39,6 +39,86 @@ buffer_slow_nets $block 0.75
 # the paths into the delayed registers are repaired against their new clock.
 balance_port_registers $block 0.4 0.13 [register_mean_arrival core_clk]
 
+# CLOCK PIN SLEW
+# Sign-off holds every register clock pin to 150 ps at the typical corner. In
+# the first build of the reset repairs one register hung on a net of the tree
+# that also drove four leaf buffers and a clock gate over 300 um, and read
+# 174 ps at typical and 0.266 ns here at the slow corner, where the next pin
+# read 0.200 ns. A register over 0.21 ns moves to the nearest leaf of its own
+# tree within 100 um that drives only registers and has room for one more.
+proc tree_top {net} {
+  while {1} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "NULL" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set clock_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver "NULL"
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isBlock] || ![$iterm isClocked]} {
+      set registers_only 0
+    }
+  }
+  if {$driver != "NULL" && $registers_only && [llength [$net getITerms]] > 1
+      && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+    dict lappend clock_leaves [tree_top $net] [list $net $driver]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set clock_moves 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$slew <= 0.21 || $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set net [$iterm getNet]
+  set top [tree_top $net]
+  lassign [$iterm getAvgXY] found sink_x sink_y
+  set best "NULL"
+  set best_distance [expr {100.0 * $dbu}]
+  if {[dict exists $clock_leaves $top]} {
+    foreach leaf [dict get $clock_leaves $top] {
+      lassign $leaf other driver
+      if {$other == $net || [llength [$other getITerms]] > 8} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $sink_x) + abs($driver_y - $sink_y)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best == "NULL"} {
+    utl::warn FLW 1026 [format "%s reads %.3f ns of clock slew and has no leaf within reach." [get_full_name $pin] $slew]
+    continue
+  }
+  utl::info FLW 1027 [format "%s read %.3f ns of clock slew, moved from %s to %s, %.1f um away." [get_full_name $pin] \
+    $slew [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  $iterm disconnect
+  $iterm connect $best
+  incr clock_moves
+}
+utl::info FLW 1028 "$clock_moves registers moved for clock pin slew."
+
 # HOLD IN BOTH MODES
 # Sign-off read SRAM input hold up to 0.035 ns below this extraction in the
 # first build of the small-buffer tree, so the margin is 0.08 ns.
