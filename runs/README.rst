@@ -478,3 +478,43 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      -
      - ``release_2_1.rst``
+   * - resets 1, SPI release from the core domain (2216775)
+     - ``blr_core``
+     - clock tree; stopped there, -14.99 ns from ``spi_cs_n`` into the new synchronizer, then early run ``constrained`` failed for want of a bound within 10 ns
+     - -14.99 (flow, clock tree)
+     -
+     - +0.03 (flow)
+     -
+     -
+     -
+     - ``blr_core_resets_1.rst``
+   * - resets 2, frame validity flag (da7fd2f)
+     - ``blr_core``
+     - clock tree; early run passed; stopped there, the step for sinks across a macro had moved a spare flop 240 um and SPI registers onto the SPI root net (0.21 ns of clock slew at slow)
+     - +1.70 (flow, clock tree)
+     -
+     - +0.05 (flow)
+     -
+     -
+     -
+     - ``blr_core_resets_1.rst``
+   * - resets 3 (4cd0610)
+     - ``blr_core``
+     - clock tree; stopped there, the zone port's reset synchronizer across zone bank 0 with no tree net in reach (0.148 ns at slow)
+     - +1.70 (flow, clock tree)
+     -
+     - +0.05 (flow)
+     -
+     -
+     -
+     - ``blr_core_resets_1.rst``
+   * - resets 4 (clean clone of 2068788; ECO stage onward at 674c08f)
+     - ``blr_core``, ``blr_chip``
+     - SIGNOFF PASS at both levels after the ECO stage's clock pin step (2068788 alone failed ``clocks`` on one pin, 174 ps); every project check passed once the board timing sheet was written from the run
+     - +0.395 (sign-off, ``lum_data[13]``)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 519,299
+     - ``blr_core_resets_1.rst``

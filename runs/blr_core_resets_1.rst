@@ -40,6 +40,38 @@ On the repaired RTL ``FIELD_CYCLES`` reads 31,118 with 8 lanes, the same as the 
 In zero-delay simulation an asynchronous clear lands in the time step of the edge that starts it, so the luminance check sees it as a second change at that edge, and only where consecutive words differ (3 of the 4 trials on the old RTL).
 The gate-level runs use cell functions without delays, so they show the same and no more.
 
+Clock pins across a macro
+-------------------------
+
+The release build of release 2.1 failed the block's ``clocks`` check on four SPI register clock pins, 169.6 ps against 150 ps at the typical corner (``u_spi_slave/transmit_shift[24]`` worst), and this build has to pass it.
+On a rebuild of that base to the clock tree, ``u_spi_slave/transmit_shift[16]`` and ``[24]`` hung on a leaf whose ``sg13g2_buf_4`` stood at y = 1,176 um with two more loads beside it, while they sat at y = 1,391 and 1,395 um, north of the tap memory (y = 1,223 to 1,342 um, x = 508 to 924 um).
+The placement estimate gave them 126 ps at the slow corner, the router had to take their wire round the SRAM, and that is the difference to the 170 ps at typical once routed.
+
+``flow/blr_core/cts_post.tcl`` now finds every register whose leaf driver lies across a macro (both in the macro's span on one axis and on opposite sides of it on the other) and moves it to the nearest leaf of its own tree on its own side with room for it, within 100 um.
+Registers with no such leaf get an ``sg13g2_buf_4`` at their centre, fed from the nearest net of their tree on their side, or else from their own leaf, so that only the buffer's input takes the long way round; the 150 ps limit is for register clock pins.
+On the rebuild the two SPI registers moved to a leaf 11 and 25 um away and read 65 ps at slow.
+The first version of the step took any tree net at any distance and moved a spare flop 240 um and two SPI registers onto the SPI root net, 0.21 ns at slow, so it was stopped at the clock tree; the second left the zone port's reset synchronizer, south of zone bank 0 with its whole tree north of it, at 0.148 ns, and was stopped too.
+In the final build the step gave:
+
+.. code-block:: text
+
+   [INFO FLW-1024] clock_side_buffer0 drives 2 sinks of clknet_4_6__leaf_zone_port_clk from clknet_4_6__leaf_zone_port_clk, 289.6 um away.
+   [INFO FLW-1024] clock_side_buffer1 drives 2 sinks of clknet_5_17_0_spi_clk from clknet_0_spi_clk, 30.3 um away.
+   [INFO FLW-1023] 0 clock sinks moved off leaves that cross a macro, 2 side buffers added.
+
+The zone port's reset synchronizer then read 46 ps and the two SPI registers 49 ps at the slow corner on placement estimates, the side buffers' inputs 142 and 177 ps.
+
+That build's block sign-off still failed ``clocks`` on one pin:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 849 s
+           fail slew/func/typ_1p20V_25C: 174.09 ps (at most 150), u_lum_out/forced_value[1]$_DFFE_PN0P_/CLK; 1 of 3231 pins over
+
+The register hung on ``clknet_5_14__leaf_tcon_clk``, a net that also drove four leaf buffers and a clock gate over about 300 um, and read 0.266 ns at the slow corner in the flow's extraction, against 0.200 ns for the next pin.
+Its neighbours ``u_lum_out/forced`` and ``forced_value[0]`` sat on a leaf 13 um away.
+The ECO stage now moves every register over 0.21 ns of clock slew at the slow corner to the nearest leaf of its own tree within 100 um that drives only registers and has room (``flow/blr_core/route_eco.tcl``, section CLOCK PIN SLEW); on that routed database it moved this one register.
+
 Mutants
 -------
 
@@ -48,3 +80,65 @@ The RTL change moved the mutant draw of ``blr_core``.
 Four survivors are release 2.0's (numbers 8, 16, 26 and 109 here, 8, 16, 27 and 111 in record blr_mutants_2), with the same faults and the same reading.
 One is new to the draw, number 112, ``u_csr.tap_req`` stuck at 1.
 It makes the tap memory port repeat the last host access in every cycle that the engine leaves free, which rewrites the same word with the same data or reads it again, so no value at the ports changes; the bench has no way to see it, and it stays listed.
+
+Build and sign-off
+------------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit 2068788 on 8 threads.
+The block's sign-off failed ``clocks`` alone (the pin above), the chip's failed ``levels`` for that reason with setup +0.825 ns and hold +0.441 ns, and every project check passed but the board timing sheet's.
+Commit 674c08f adds the ECO stage's clock pin step and changes nothing that an earlier stage reads, so its build was not started again from synthesis.
+A second clone of 674c08f took the first clone's block build, and the same ``make signoff`` there reran the ECO stage, the views, both sign-offs, the chip and the project checks in 1 hour 11 minutes:
+
+.. code-block:: text
+
+   [INFO FLW-1027] u_lum_out/forced_value[1]$_DFFE_PN0P_/CLK read 0.275 ns of clock slew, moved from clknet_5_14__leaf_tcon_clk to clknet_leaf_147_tcon_clk, 13.1 um away.
+   PASS  clocks       16 of 16 items passed, 886 s
+   SIGNOFF PASS blr_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS blr_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   board_timing: 3 passed, 1 failed
+
+The board timing sheet still held release 2.0's figures, so ``make board-timing`` wrote it from that run's flat timing, and the sheet and ``runs/signoff.csv`` from the run were committed (41e2559); ``make check-board-timing`` then passed 4 of 4 on the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 release build (2c69f52)
+     - this build
+   * - ``blr_core`` verdict
+     - FAIL, ``clocks`` (169.6 ps at four SPI pins)
+     - PASS
+   * - ``blr_core`` setup, hold (sign-off)
+     - +0.546 ns, +0.068 ns
+     - +0.395 ns at ``lum_data[13]``, +0.067 ns
+   * - ``blr_core`` worst clock pin slew at typical
+     - 169.6 ps
+     - 130.8 ps
+   * - ``blr_core`` power on the workload
+     - not reached
+     - 14.20 mW (clock network 3.63 mW)
+   * - ``blr_chip`` setup, hold
+     - +0.959 ns, +0.515 ns (``--only slack``)
+     - +0.819 ns, +0.439 ns
+   * - chip Metal5 density
+     - not reached
+     - 57.52%
+   * - clock insertion from the chip's ``tcon_clk`` pad, slow
+     - not reached
+     - 3.251 ns (block 2.687 ns)
+   * - flat timing of the chip
+     - not reached
+     - 47 passed, bus setup +0.764 ns, data 0.966 ns behind ``lum_clk`` at fast
+   * - mutants, ``blr_core`` whole and control draws
+     - not reached
+     - 27 of 30 and 18 of 20
+
+The ECO stage landed the bus between 1.572 ns (``lum_data[12]``) and 1.679 ns (``lum_data[9]``) behind ``lum_clk`` at fast against its 1.57 ns bound, so the block's setup on the bus is lower than release 2.0's; it passes, and finer trims were not tried.
+The chip's hold of +0.439 ns is below release 2.0's +0.483 ns and passes.
+
+Not run
+-------
+
+* One uninterrupted clean-checkout ``make signoff`` of the final commit, and ``signoff run --release`` on either level.
+* The kit's DRC deck with its extra rules on this chip GDS.
+* A timed check of the zone FIFO pointers' clear against their synchronizers' (plan, section Resets); the bench covers the zone soft reset in traffic.

@@ -6,12 +6,18 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 ![blr_core routed](runs/blr_core_final.png)
 
-`blr_core` routed (release 2.0, `make layout-image REPORT_ODB=6_final.odb`): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
+`blr_core` routed (build of the reset repairs, `make layout-image REPORT_ODB=6_final.odb`): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
-**Release 2.1, the base-layer revision with spare cells, is in progress and not signed off; release 2.0 below stays the signed-off release.**
-Release 2.1 keeps release 2.0's function, bench, outline, pins, macro places, pad ring, grid and clock plan, adds 495 spare cells in 49 groups so that a later fix can be made in the metal layers alone, and takes the block's port loads and drivers from the chip instead of a flat 0.1 pF and `sg13g2_buf_2` (records blr_core_spares_1, blr_core_ports_1 and release_2_1).
-Its first full build failed sign-off on one hold path of 1.8 ps in the block and gave the chip less setup and hold than release 2.0; the fixes are committed, and the release build of them from a clean checkout had not finished when this work was last committed (record release_2_1).
-In that build the block's timing passed sign-off (setup +0.546 ns at a bus output, hold +0.068 ns), and the chip's hold came back to +0.515 ns, but the chip's setup is +0.959 ns against release 2.0's +1.087 ns, because the bus trail overshoots its bound in coarse delay steps, and four SPI clock pins read 169.6 ps of slew against 150 ps at the typical corner; those are the next changes.
+**The current build carries three reset repairs on the release 2.1 base, and `signoff` gave it SIGNOFF PASS at both levels.**
+A frame that `rst_n` cuts while `spi_cs_n` stays low no longer goes on as a new command, `FIELD_CYCLES` keeps its field's count through a zone soft reset in the engine run, and an engine soft reset clears the luminance outputs at a clock edge instead of through the engine's reset tree (record blr_core_resets_1, Trevally-BLR design review rows F1 to F3).
+The repairs change the SPI slave, the registers, the zone writer and the output registers, and the build also moves clock sinks that sit across an SRAM from their leaf, after the release build of release 2.1 failed the block's clock slew limit at four SPI registers.
+`make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit 2068788 failed only the block's clock slew limit, at one register clock pin (174 ps against 150 ps at typical); with the ECO stage's fix (commit 674c08f, which changes nothing that an earlier stage reads) the same command ran in a second clone holding the first clone's block build, reran the ECO stage, the views, both sign-offs, the chip and every project check, and gave SIGNOFF PASS for `blr_core` (setup +0.395 ns, hold +0.067 ns, 14.20 mW) and `blr_chip` (setup +0.819 ns, hold +0.439 ns).
+Only the board timing sheet's check failed there, since the sheet held release 2.0's figures; the sheet and `runs/signoff.csv` from that run are committed (41e2559), and `make check-board-timing` then passed on the same build.
+So no single uninterrupted clean-checkout run exists of the final commit, and the figures below name the run that made them.
+Release 2.1's own work order (spare cells and port loads, below) is otherwise where it stood: its release run, per-output bus table and the kit's extra DRC rules on a final chip GDS are still to come.
+
+Release 2.1 keeps release 2.0's function, outline, pins, macro places, pad ring, grid and clock plan, adds 495 spare cells in 49 groups so that a later fix can be made in the metal layers alone, and takes the block's port loads and drivers from the chip instead of a flat 0.1 pF and `sg13g2_buf_2` (records blr_core_spares_1, blr_core_ports_1 and release_2_1).
+Its first full build failed sign-off on one hold path of 1.8 ps in the block; the release build of the fixes passed the block's timing but failed its clock slew limit at four SPI registers, and gave the chip +0.959 ns of setup against release 2.0's +1.087 ns, because the bus trail overshoots its bound in coarse delay steps.
 
 | release 2.1 | what it does | first build (record release_2_1) |
 | --- | --- | --- |
@@ -56,34 +62,36 @@ The parts of the window were measured with `make power-windows` on the third pow
 
 Open:
 
-- Release 2.1 needs its release build: `make signoff SIGNOFF_RECORD=--record` from a clean checkout of the latest commit, then `runs/signoff.csv` and the board timing sheet from that run, and a second clean run that leaves the checkout unchanged. Its per-output bus table and the kit's extra DRC rules on its final chip GDS are still to come.
+- One uninterrupted `make signoff` from a clean checkout of the final commit, which should now leave the checkout unchanged, and `signoff run --release` on both levels, have not been run for the current build. Release 2.1's per-output bus table and the kit's extra DRC rules on a final chip GDS are still to come.
+- The ECO stage lands the luminance outputs at 1.57 to 1.68 ns behind `lum_clk` at fast against its 1.57 ns bound, in coarse delay steps, which leaves the block +0.395 ns of setup at `lum_data[13]` and the chip +0.819 ns, below release 2.0's +0.783 and +1.087 ns. Both pass sign-off; finer trims were not tried.
+- The zone FIFO pointers are cleared asynchronously by the zone soft reset in both domains, and their synchronizers sit under the same reset; the margin between the two reset trees is argued in the plan, not timed, since the timing checks leave clear arcs out.
+- Mutant 112 of `blr_core`'s control draw (`u_csr.tap_req` stuck at 1) survives: it repeats the last tap memory access in free cycles, which changes no value at the ports (record blr_core_resets_1).
 - The spare flops are fixed but not `dont_touch`, because their scan inputs share nets with the design and the resizer will not buffer a net with a `dont_touch` load (RSZ-3006). The spare check compares their masters and places in the final database.
 - Both ECO stages route only the nets they touch, but the router still moves neighbours, each listed by the stage's wire digest (196 nets in release 2.0).
 - The horizontal interpolator is still placed in two groups on either side of the field buffer; only routing room was added for it (record blr_core_grt_3).
-- Release 2.0's block SDC loads every output with 0.1 pF, more than the pad and chip wire; release 2.1 takes the loads from the chip.
 - The switching estimate with the ring's rail resistance passes the first plan's pad ring too (0.28 V against 0.33 V); `make sso` shows it failing on a ring with one IOVDD pad instead (record blr_chip_pads_2).
 
 ## Targets
 
-Figures of release 2.0 come from the run of record release_2_0 at commit 304947e: the whole `signoff run` of each level with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run. Release 1.1 figures are given beside them where release 2.0 holds them as a floor.
+Figures of the current build come from the run of record blr_core_resets_1 (commit 674c08f on the block build of 2068788): the whole `signoff run` of each level with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run. Release 2.0's figures, the signed-off release before it, are given in parentheses.
 
-| target | requirement | measured, release 2.0 | run |
+| target | requirement | measured, current build (release 2.0) | run |
 | --- | --- | --- | --- |
-| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | `blr_core` setup +0.783 ns (release 1.1: +0.691), `blr_chip` +1.087 ns (+1.012), worst over both modes | release 2.0, sign-off |
-| hold | fast corner, 50 ps uncertainty | `blr_core` +0.055 ns (+0.027), `blr_chip` +0.483 ns (+0.448) | release 2.0, sign-off |
-| power | `blr_core` at most 15.0 mW on the workload (goal of release 2.0) | 14.01 mW, clock network 3.64 mW (release 1.1: 21.41 mW) | release 2.0, sign-off `goals` |
-| modes | functional and scan shift with full scan | both timed at all corners; shift leaves `scan_en` free, so it also times capture (setup +4.060 ns, hold +0.055 ns); 8 chains of 396 to 397 flops, 39 shift checks passed | release 2.0, sign-off and `make check-scan` |
-| field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload` |
+| core clock | 100 MHz, slow corner 1.08 V 125 C, 0.3 ns uncertainty, 5% OCV | `blr_core` setup +0.395 ns at a bus output (+0.783), `blr_chip` +0.819 ns (+1.087), worst over both modes | sign-off |
+| hold | fast corner, 50 ps uncertainty | `blr_core` +0.067 ns (+0.055), `blr_chip` +0.439 ns (+0.483) | sign-off |
+| power | `blr_core` at most 15.0 mW on the workload (goal of release 2.0) | 14.20 mW, clock network 3.63 mW (14.01 and 3.64 mW) | sign-off `goals` |
+| modes | functional and scan shift with full scan | both timed at all corners; shift leaves `scan_en` free, so it also times capture (setup +3.012 ns, hold +0.067 ns); 8 chains of 403 to 404 flops, 39 shift checks passed | sign-off and `make check-scan` |
+| field latency | at most 46,500 cycles from the first level | 31,555 cycles (upper bound by polling; the chip's own count reads 31,118) | bench `test=workload`, `test=zone_reset_field` |
 | line latency | at most 9 cycles | 7 cycles on every checked line, forced lines included | bench `test=workload`, `test=lines`, `test=force` |
-| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 2.863 ns at slow and 1.202 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block 2.384 ns at slow (release 1.1: 2.545 and 2.106 ns) | release 2.0, `make check-insertion-chip`, `make check-insertion` |
-| utilization | die sized for 53% at RTL freeze | 53.22% of the core with placed cells and SRAMs | release 2.0, `make check-utilization` |
-| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.042% (VDD) at 14.01 mW on the workload; chip 0.077% | release 2.0, sign-off |
+| clock insertion delay | at most 3.5 ns from the clock pad (2.8 ns in the block) | 3.251 ns at slow and 1.339 ns at fast from the chip's `tcon_clk` pad, flat on both final netlists and parasitics; block 2.687 ns at slow (2.863, 1.202 and 2.384 ns) | `make check-insertion-chip`, `make check-insertion` |
+| utilization | die sized for 53% at RTL freeze | 53.60% of the core with placed cells, spares and SRAMs, 53.21% without the spares (53.22%) | `make check-utilization` |
+| static IR drop | at most 3% per rail (1% chip, 2% block) | block 0.093% at 14.20 mW on the workload; chip 0.078% (0.042% and 0.077%) | sign-off |
 | package | QFN-64: 42 signal, 8 core supply, 14 I/O supply pads | 64 pads: 19 inputs, 23 outputs, 4 VDD, 4 VSS, 7 IOVDD, 7 IOVSS, clock pad eighth of the south edge; unchanged since release 1.0 | Trevally-BLR pad ring |
 | edges | TCON south and south end of east, zone north, SPI, reset and test west, supplies on all four | as required, with the east edge full of luminance pads and I/O supply pads; switching estimate 0.18 V worst pad against 0.33 V | Trevally-BLR pad ring, `make sso` |
-| size | about 31,000 cells, lanes 6 to 10 | 30,710 cells at synthesis with 8 lanes; 510,893 um2 of cells routed (release 1.1: 555,538 um2) | release 2.0 |
-| layers | signals on Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 at both levels | release 2.0, sign-off |
-| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density Activ 36.09%, GatPoly 18.71%, Metal5 57.87% (maximum 60%, aim 58%); the kit's extra rules, which sign-off leaves out at this size, give the same rules and counts as on release 1.0, whose markers lie inside kit cells (Trevally-BLR pad ring) | release 2.0, sign-off and `run_drc.py` on the chip GDS |
-| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data changes 0.954 ns after `lum_clk` at the earliest (release 1.1: 0.943 ns); figures in the board timing sheet | release 2.0, `make flat-timing` |
+| size | about 31,000 cells, lanes 6 to 10 | 30,795 cells at synthesis with 8 lanes; 519,299 um2 of cells routed, spares included (510,893 um2); the bench's reset tests also pass with 6 lanes | sign-off, `make bench-lanes6` |
+| layers | signals on Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 at both levels | sign-off |
+| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density Activ 36.09%, GatPoly 18.66%, Metal5 57.52% (maximum 60%, aim 58%; 57.87%); the kit's extra rules were not run on this GDS (release 2.0 and release 2.1's first build: the same rules and counts as release 1.0, markers inside kit cells) | sign-off |
+| port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data changes 0.966 ns after `lum_clk` at the earliest (0.953 ns); figures in the board timing sheet | `make flat-timing`, `make check-board-timing` |
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
 
@@ -116,17 +124,18 @@ The sign-off command's `lock` check compares a checkout with the locked bench, c
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model's checks, the sign-off command's function checks on both levels (lock, design, bench, and mutants on `blr_core`), the `blr_core` flow through global placement with the placement and floorplan checks, and the early constraint runs of both levels.
+The test command is `bash .ci/run`, which runs `make ci`: the model's checks, the sign-off command's function checks on both levels (lock, design, bench, and mutants on `blr_core`), the reset tests on `blr_core` with six lanes, the `blr_core` flow through global placement with the placement and floorplan checks, and the early constraint runs of both levels.
 
 | target | does |
 | --- | --- |
 | `make model-test`, `make cases` | model checks, regenerate `tests/cases/` |
 | `make function-core`, `make function-chip` | `signoff run --only` the function checks |
+| `make bench-lanes6` | the reset tests of the bench on `blr_core` with `LANES` = 6, built with Verilator |
 | `make flow-synth`, `make flow-place`, `make ci-place` | the block flow to synthesis, to detailed placement, through global placement with checks |
 | `make early-core`, `make early-chip` | `signoff run --early` on the placed block and on the chip netlist |
 | `make flow-final`, `make flow-route-eco`, `make flow-abstract` | the block to GDS, its one ECO stage on the routed block, and its LEF and Liberty views |
 | `make chip-gds` | the chip's pad ring, routing, seal ring and fill around the block |
-| `make check-scan`, `check-xreset`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-spares`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing` | the project's own checks |
+| `make check-scan`, `check-xreset`, `bench-lanes6`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-spares`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing` | the project's own checks |
 | `make check-spares`, `make spare-list` | the spare cells of the final block against their plan (first on a copy with one spare removed, where it must fail), and their list |
 | `make port-loads` | writes `constraints/blr_core_ports.tcl` from a chip sign-off run's extraction |
 | `make clock-power REPORT_ODB=4_cts.odb` | power of the tree database on the workload's activity, with the spares' share |
