@@ -98,6 +98,7 @@ A second clone of 674c08f took the first clone's block build, and the same ``mak
    board_timing: 3 passed, 1 failed
 
 The board timing sheet still held release 2.0's figures, so ``make board-timing`` wrote it from that run's flat timing, and the sheet and ``runs/signoff.csv`` from the run were committed (41e2559); ``make check-board-timing`` then passed 4 of 4 on the same build.
+A plain ``signoff run`` of ``blr_core`` and then ``blr_chip`` in the same clone at that commit gave SIGNOFF PASS again, 30 and 31 checks passed, ``record`` 19 of 19 at each level against the committed file.
 
 .. list-table::
    :header-rows: 1

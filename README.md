@@ -13,6 +13,7 @@ A frame that `rst_n` cuts while `spi_cs_n` stays low no longer goes on as a new 
 The repairs change the SPI slave, the registers, the zone writer and the output registers, and the build also moves clock sinks that sit across an SRAM from their leaf, after the release build of release 2.1 failed the block's clock slew limit at four SPI registers.
 `make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit 2068788 failed only the block's clock slew limit, at one register clock pin (174 ps against 150 ps at typical); with the ECO stage's fix (commit 674c08f, which changes nothing that an earlier stage reads) the same command ran in a second clone holding the first clone's block build, reran the ECO stage, the views, both sign-offs, the chip and every project check, and gave SIGNOFF PASS for `blr_core` (setup +0.395 ns, hold +0.067 ns, 14.20 mW) and `blr_chip` (setup +0.819 ns, hold +0.439 ns).
 Only the board timing sheet's check failed there, since the sheet held release 2.0's figures; the sheet and `runs/signoff.csv` from that run are committed (41e2559), and `make check-board-timing` then passed on the same build.
+A plain `signoff run` of each level in that clone after the commit gave SIGNOFF PASS again with the `record` check passing 19 of 19 at both levels (30 and 31 checks passed).
 So no single uninterrupted clean-checkout run exists of the final commit, and the figures below name the run that made them.
 Release 2.1's own work order (spare cells and port loads, below) is otherwise where it stood: its release run, per-output bus table and the kit's extra DRC rules on a final chip GDS are still to come.
 
