@@ -150,7 +150,7 @@ The load on the pin is that buffer and the antenna diode of the pin.
 ``zone_clk`` and ``spi_sclk`` have separate trees behind clock muxes, which select ``tcon_clk`` in test mode.
 
 The insertion budget is 3.5 ns at the slow corner from the ``tcon_clk`` pad to any register or SRAM.
-The block's tree may take 2.8 ns of it from its pin, which leaves 0.7 ns outside the block, and the Trevally-BLR design plan gives 0.3 ns of that to the pad and 0.1 ns to the chip's wiring (section Size, outline and budgets).
+The block's tree may take 2.8 ns of it from its pin, which leaves 0.7 ns outside the block for the pad and the chip's wiring (Trevally-BLR design plan, section Size, outline and budgets).
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +374,7 @@ The parent passes ``rst_n`` straight to the pin, with no synchronizer.
      - set by one SPI write, cleared by the next
 
 Counting from the first rising edge at least 1 ns after ``rst_n`` rises, the core takes a line start at the third edge of ``tcon_clk`` or later, and the zone port a byte at the third edge of ``zone_clk`` or later.
+When another rising edge comes less than 1 ns after the rise, each can come at the second edge, and never earlier.
 The zone domain stays in reset while ``zone_clk`` is stopped.
 The release rules are in the Trevally-BLR design plan (section Resets) and the SPI timing in the Trevally-BLR interface specification (section SPI).
 

@@ -18,7 +18,7 @@ Ports
    * - ``tcon_clk``
      - in
      -
-     - core clock, 100 MHz; scan clock, 25 MHz, in shift
+     - core clock, 100 MHz, running without a break in use; scan clock, 25 MHz, in shift
    * - ``tcon_line_start``
      - in
      - ``tcon_clk``
@@ -42,7 +42,7 @@ Ports
    * - ``zone_clk``
      - in
      -
-     - zone port clock, 50 MHz, forwarded by the dimming controller
+     - zone port clock, 50 MHz, forwarded by the dimming controller; runs between bursts and gives at least one rising edge after the last byte before it stops
    * - ``zone_valid``
      - in
      - ``zone_clk``
@@ -81,6 +81,8 @@ Ports
      - 0 in use; 1 shifts the scan chains
 
 In use ``test_mode`` and ``scan_en`` are held at 0.
+Zone bytes that arrive while ``tcon_clk`` stands are lost without a flag.
+A byte reaches the core on the ``zone_clk`` edge after the one that takes it, so a clock stopped on the edge that takes the 2,880th byte leaves the field incomplete, and if it returns only after a restart, the held byte opens the next field.
 
 Zone port
 ---------
@@ -104,9 +106,10 @@ The 1,920 levels of a field go in raster order (level n is row n div 64, column 
      - level 2m + 1, bits 7:4
      - level 2m + 1, bits 3:0
 
-Bytes are taken only during the vertical blank (lines 1080 to 1110, and after a reset until the first frame start) while the engine is idle.
+Bytes are taken only during the vertical blank (lines 1080 and above, also after a reset until the first frame start) while the engine is idle.
 The byte phase and level count restart at each frame start and each start of line 1080.
 The 2,880th byte completes the field and starts the engine.
+At 50 MHz a byte reaches ``LEVEL_COUNT``, the status flags and the engine start within 12 core cycles of the rising edge of ``zone_clk`` that takes it.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +124,8 @@ The 2,880th byte completes the field and starts the engine.
      - partial field discarded, ``FIELD_SHORT`` set; the field buffer keeps the last complete field
    * - a byte within 8 core cycles of a restart
      - counted before or after it, either way
+   * - the 2,880th byte while ``ENGINE_RESET`` is 1
+     - the field is not computed and no flag is set; later bytes of that blank are dropped, ``BYTES_EXCESS`` set
 
 A partial level pair (one or two bytes of three) left at a restart is discarded with the rest.
 Levels are written in pairs, so ``LEVEL_COUNT`` is even, and a restart after one or two stray bytes finds no level written and sets no flag.
@@ -137,12 +142,14 @@ A rising edge of ``tcon_line_start`` alone begins the next line.
 Either input must be low for at least one cycle between edges.
 An input that is already high when a reset ends counts as a rising edge in the first cycle after it.
 If the input register takes a line start at clock edge N, the first word of that line is in the output register after edge N + 7, and ``lum_valid`` stays high for 960 consecutive cycles, words t = 0 to 959 in order.
+``LINE`` and ``LINE_ACTIVE`` show the new line from edge N + 1.
 Lines 1080 and above give no words.
 A new line start taken at edge N' before word 959 ends the current line, whose last word can be in the output register after edge N' + 1, and the new line's first word follows after edge N' + 7.
 Outside these words ``lum_valid`` is 0 and ``lum_data`` is 0.
 
 The words of a line are as the design plan gives them when the line before it started at least 1,100 cycles earlier and the field was complete at least 64 cycles before line 0 began.
-A shorter line gives the right number of words with values that are not specified.
+Any other line gives the right number of words with field values that are not specified, and a forced line carries ``VALUE`` in every word.
+After ``rst_n`` or an engine soft reset, the release counts as the start of the line before.
 
 SPI
 ---
@@ -163,7 +170,7 @@ A transfer is framed by ``spi_cs_n`` low and sends the most significant bit firs
      - command 0x03, address (16 bits), 8 dummy bits, 32 further bits
      - data (32 bits) during the last 32 bits
 
-A write takes effect after its 56th bit, so ``spi_cs_n`` may rise right after that bit.
+A write takes effect after its 56th bit, so ``spi_cs_n`` may rise from the falling edge of ``spi_sclk`` that follows that bit.
 A read takes the register value a few core cycles after the 24th bit and returns it on ``spi_miso``, bit 31 first, ready for the 33rd rising edge.
 Reads have no side effects.
 Any other command, and any transfer that ends early, does nothing.
@@ -199,7 +206,7 @@ The soft resets leave them as they are, so a field whose engine run outlasts a z
    * - 0x0002
      - ``STATUS``
      - read, write 1 to clear bits 3:0
-     - bit 0 ``FIELD_SHORT``, bit 1 ``BYTES_EXCESS``, bit 2 ``BYTES_REFUSED``, bit 3 ``FIELD_LATE``, bit 8 ``ENGINE_BUSY``, bit 9 ``LINE_ACTIVE``
+     - bit 0 ``FIELD_SHORT``, bit 1 ``BYTES_EXCESS``, bit 2 ``BYTES_REFUSED``, bit 3 ``FIELD_LATE``; bit 8 ``ENGINE_BUSY``, 1 from the engine start to its last field write; bit 9 ``LINE_ACTIVE``, 1 while ``LINE`` is 0 to 1079
    * - 0x0003
      - ``FIELD_COUNT``
      - read
@@ -277,7 +284,7 @@ Shared resources
    * - requests that meet
      - outcome
    * - SPI access and engine read on the tap memory
-     - the engine reads on alternate cycles, so the SPI access waits at most one cycle; a field computed while taps change uses the old or the new value of each tap word
+     - the engine reads on alternate cycles, so the SPI access waits at most one cycle; the engine takes the old or the new value at each read of a tap word, so a field computed while an ``h`` tap changes can combine partial sums made with both
    * - engine write and upsampler read on the field buffer
      - the upsampler reads first and the engine write waits; each field word is written once, with its final value
    * - level write and engine read on the zone banks
@@ -285,9 +292,9 @@ Shared resources
    * - frame start while the engine runs
      - the field goes on; each field word reads its old value until the engine writes it; ``FIELD_LATE`` is set
    * - SPI write to ``CONTROL`` or ``STATUS`` during traffic
-     - takes effect within 16 core cycles of the 56th bit; a soft reset bit stops its part within 3 further cycles, and after the bit is cleared its part takes a line start from 20 core cycles and a byte from 20 core cycles plus 3 zone clock cycles
+     - takes effect within 16 core cycles of the 56th bit; a soft reset bit stops its part within 3 further cycles, and, counting from the 56th bit of the write that clears the bit, its part takes a line start from 20 core cycles and a byte from 20 core cycles plus 3 zone clock cycles
    * - soft reset during a transfer on its port
-     - the transfer is lost from the reset on; nothing is taken while the bit is 1; the first byte or line start after release is taken normally
+     - the transfer is lost from the reset on; the port takes nothing and sets no flag while the bit is 1; the first byte or line start after release is taken normally; a zone soft reset is not a restart, so it sets no ``FIELD_SHORT``, and the next byte taken opens a new field of 2,880 bytes, in the same blank too
    * - ``rst_n`` low during an SPI transfer, from its first rising edge of ``spi_sclk`` on
      - the transfer is lost, and the rest of its frame does nothing and keeps ``spi_miso`` at 0 even where ``spi_cs_n`` stays low; the next transfer that ``spi_cs_n`` frames works
    * - SPI write to ``LUM_FORCE`` against a line start

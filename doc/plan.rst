@@ -230,6 +230,7 @@ When the levels come later, the engine is still writing at frame start.
 The upsampler then reads each field word as it stands, which is the old field's value until the engine writes the new one, and the new, final value after.
 No intermediate value is ever written.
 The upsampler has priority on the field buffer, and the engine's field writes wait for a free cycle.
+A field that a frame start overtakes still completes within 46,500 cycles of its first level when every line is long enough for its 960 words.
 
 Resets
 ------
@@ -261,7 +262,8 @@ Resets
 Assertion is asynchronous everywhere.
 Assertion clears every flop, whether or not its clock runs, so a reset with the clocks stopped leaves the same state as one with them running.
 A synchronizer releases its domain on the second rising edge of that domain's clock after the reset source ends.
-Counting the first rising edge that comes at least 1 ns after ``rst_n`` rises as edge 1, the core takes a line start at ``tcon_clk`` edge 3 or later and never at edge 2 or before, and the zone port likewise takes a byte at ``zone_clk`` edge 3 or later and never before.
+Counting the first rising edge that comes at least 1 ns after ``rst_n`` rises as edge 1, the core takes a line start at ``tcon_clk`` edge 3 or later, or at edge 2 or later when another rising edge comes less than 1 ns after the rise, and never earlier.
+The zone port likewise takes a byte at ``zone_clk`` edge 3 or later, or at edge 2 or later after such an early edge, and never earlier.
 The zone domain stays in reset while ``zone_clk`` is stopped.
 ``spi_sclk`` runs only during a transfer, so the SPI frame is released by ``spi_cs_n`` falling, and the master must leave at least half an SPI period (50 ns) from ``spi_cs_n`` falling to the first rising edge of ``spi_sclk``.
 ``rst_n`` can rise inside a frame while ``spi_sclk`` runs on, so the slave keeps a frame validity flag in the SPI domain and acts on no edge that the flag does not pass.
@@ -279,6 +281,7 @@ The pins then change only on timed paths, and no asynchronous clear from the eng
 The zone soft reset clears the FIFO pointers asynchronously in both domains, and each pointer's synchronizer in the other domain is under the same reset.
 Whatever a synchronizer takes while its reset and the pointer's are asserted a few nanoseconds apart is cleared before the logic behind it samples, because both reset trees start from the same register edge and reach their flops well inside one clock period. That margin is not timed, since the timing checks leave asynchronous clear paths out.
 An engine soft reset stops a field in progress, which leaves the field buffer partly written, and clears the line number to 1080.
+That return to line 1080 does not restart the zone port's byte phase and level count.
 A zone soft reset discards the bytes in flight and the level count.
 
 In scan shift (``test_mode`` = 1) every reset synchronizer is bypassed, the soft reset bits and ``spi_cs_n`` are masked, and every reset follows ``rst_n``, which the tester holds high.
@@ -401,6 +404,6 @@ The outline follows from 53% utilization of the block core.
 * The chip adds 40 um of core ring and 320 um of pad ring (seal ring offset, bond pad and pad) on each side, 2,156 um, rounded up to a 2,180 um square die.
 
 The clock insertion budget from the ``tcon_clk`` pad to any flop or SRAM is 3.5 ns at the slow corner.
-We give the pad 0.3 ns and the chip wiring 0.1 ns, so the block's own tree may take 2.8 ns from its ``tcon_clk`` pin.
+The block's own tree may take 2.8 ns from its ``tcon_clk`` pin, which leaves 0.7 ns outside the block for the pad and the chip's wiring.
 The 3% static drop is shared as 1% in the chip's ring and straps and 2% in the block's grid, because the two drops add.
 The floorplan, pins, grid and tree of the block are in the block floorplan notes, and the pad ring in the pad list.
