@@ -81,8 +81,8 @@ Ports
      - 0 in use; 1 shifts the scan chains
 
 In use ``test_mode`` and ``scan_en`` are held at 0.
-Zone bytes that arrive while ``tcon_clk`` stands are lost without a flag.
-A byte reaches the core on the ``zone_clk`` edge after the one that takes it, so a clock stopped on the edge that takes the 2,880th byte leaves the field incomplete, and if it returns only after a restart, the held byte opens the next field.
+Zone bytes that arrive while ``tcon_clk`` is stopped are lost without a flag.
+A byte reaches the core on the ``zone_clk`` edge after the one that takes it, so with the clock stopped on the edge that takes the 2,880th byte the field stays incomplete, and if the clock returns only after a restart, the held byte opens the next field.
 
 Zone port
 ---------
@@ -149,7 +149,7 @@ Outside these words ``lum_valid`` is 0 and ``lum_data`` is 0.
 
 The words of a line are as the design plan gives them when the line before it started at least 1,100 cycles earlier and the field was complete at least 64 cycles before line 0 began.
 Any other line gives the right number of words with field values that are not specified, and a forced line carries ``VALUE`` in every word.
-After ``rst_n`` or an engine soft reset, the release counts as the start of the line before.
+For this rule the release of ``rst_n`` or of an engine soft reset counts as the start of the line before.
 
 SPI
 ---
