@@ -412,7 +412,7 @@ Layout rules beyond sign-off
 The sign-off command runs the kit's deck without its extra rules on a design of more than 10,000 cells.
 We ran the whole deck once on the final chip GDS of release 1.0 (``run_drc.py`` with its default tables, 4 parts, extra rules on one thread, 95 minutes), which the design of release 1.0.1 reproduces, and again on the final chip GDS of release 2.0 (93 minutes).
 Release 2.0 gave the same rules with the same number of markers as release 1.0, rule by rule; its markers were counted, not placed one by one.
-The first build of release 2.1, with its spare cells, gave the same again (89 minutes); the final GDS of release 2.1 has not been run yet.
+The first build of release 2.1, with its spare cells, gave the same again (89 minutes), and so did the chip GDS of the reset repairs (58 minutes, record blr_core_resets_1).
 Every marker of release 1.0 lies inside a kit cell.
 
 .. list-table::

@@ -518,3 +518,13 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      - 519,299
      - ``blr_core_resets_1.rst``
+   * - resets 5 (clean clone of 770810e)
+     - ``blr_core``, ``blr_chip``
+     - SIGNOFF PASS at both levels from a clean checkout in 1 h 46 min, checkout unchanged, every project check passed; ``signoff run --release`` passed on both levels
+     - +0.395 (sign-off, ``lum_data[13]``)
+     - 0
+     - +0.067 (sign-off)
+     - 0
+     - 0
+     - 519,299
+     - ``blr_core_resets_1.rst``

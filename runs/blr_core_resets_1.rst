@@ -137,9 +137,44 @@ A plain ``signoff run`` of ``blr_core`` and then ``blr_chip`` in the same clone 
 The ECO stage landed the bus between 1.572 ns (``lum_data[12]``) and 1.679 ns (``lum_data[9]``) behind ``lum_clk`` at fast against its 1.57 ns bound, so the block's setup on the bus is lower than release 2.0's; it passes, and finer trims were not tried.
 The chip's hold of +0.439 ns is below release 2.0's +0.483 ns and passes.
 
+Clean-checkout run and release bars
+-----------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` then ran once without a break in a fresh clone of commit 770810e beside the locked files, with ``build`` linked to an empty folder and the flows on 8 threads.
+That commit differs from 674c08f only in documents, records, the board timing sheet and ``runs/signoff.csv``.
+It exited 0 after 1 hour 46 minutes, and ``git status`` showed no change in the checkout, so the sheet and the figures it wrote equal the committed ones.
+
+.. code-block:: text
+
+   SIGNOFF PASS blr_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS blr_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+   scan_shift: 39 passed, 0 failed        reset_xcheck: 27 passed, 0 failed
+   bench-lanes6: 3 passed, 0 failed       clock_insertion: 7 passed, 0 failed (block and chip)
+   flat_timing: 47 passed, 0 failed       board_timing: 4 passed, 0 failed
+   check_spares: 2969 passed, 0 failed    handoff: 14 passed, 0 failed
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:46:22
+
+Every figure of the block's sign-off report equals that of the second clone above.
+Of the files that the report lists as inputs, only the synthesized netlist (source paths in its attributes) and the GDS differ by hash, and the chip GDS equals the second clone's once the library and structure dates are set to zero.
+``signoff run --release`` then ran on both levels in the same clone, each with its own ``--out``:
+
+.. code-block:: text
+
+   SIGNOFF PASS blr_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS blr_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The kit's whole DRC deck (``run_drc.py`` with its default tables, 4 parts) ran on the second clone's chip GDS, which the clean run reproduced, in 58 minutes.
+It found the same rules and counts as releases 1.0 and 2.0, compared by rule and count and not marker by marker:
+
+.. code-block:: text
+
+   Violated rules are : {'Pad.fR_M5', 'Pad.fR_TM2', 'Pad.fR_M4', 'Pad.fR_M2', 'Pad.kR', 'Pad.fR_M3', 'Pad.d1R', 'metal1_pin_Offgrid', 'Pad.fR_TM1'}
+   Pad.fR_M2 503   Pad.fR_M3 64   Pad.fR_M4 64   Pad.fR_M5 64   Pad.fR_TM1 64   Pad.fR_TM2 97
+   Pad.kR 576   Pad.d1R 4   metal1_pin_Offgrid 5120
+
+CI (``bash .ci/run`` with an empty HOME in a fresh clone of 4dbb140, whose files differ from 770810e only in the interface specification's wording) gave ``ci: 9 passed, 0 failed``.
+
 Not run
 -------
 
-* One uninterrupted clean-checkout ``make signoff`` of the final commit, and ``signoff run --release`` on either level.
-* The kit's DRC deck with its extra rules on this chip GDS.
 * A timed check of the zone FIFO pointers' clear against their synchronizers' (plan, section Resets); the bench covers the zone soft reset in traffic.

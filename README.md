@@ -8,14 +8,12 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (build of the reset repairs, `make layout-image REPORT_ODB=6_final.odb`): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
-**The current build carries three reset repairs on the release 2.1 base, and `signoff` gave it SIGNOFF PASS at both levels.**
+**The current build carries three reset repairs on the release 2.1 base, and `signoff` gave it SIGNOFF PASS at both levels from a clean checkout.**
 A frame that `rst_n` cuts while `spi_cs_n` stays low no longer goes on as a new command, `FIELD_CYCLES` keeps its field's count through a zone soft reset in the engine run, and an engine soft reset clears the luminance outputs at a clock edge instead of through the engine's reset tree (record blr_core_resets_1, Trevally-BLR design review rows F1 to F3).
 The repairs change the SPI slave, the registers, the zone writer and the output registers, and the build also moves clock sinks that sit across an SRAM from their leaf, after the release build of release 2.1 failed the block's clock slew limit at four SPI registers.
-`make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit 2068788 failed only the block's clock slew limit, at one register clock pin (174 ps against 150 ps at typical); with the ECO stage's fix (commit 674c08f, which changes nothing that an earlier stage reads) the same command ran in a second clone holding the first clone's block build, reran the ECO stage, the views, both sign-offs, the chip and every project check, and gave SIGNOFF PASS for `blr_core` (setup +0.395 ns, hold +0.067 ns, 14.20 mW) and `blr_chip` (setup +0.819 ns, hold +0.439 ns).
-Only the board timing sheet's check failed there, since the sheet held release 2.0's figures; the sheet and `runs/signoff.csv` from that run are committed (41e2559), and `make check-board-timing` then passed on the same build.
-A plain `signoff run` of each level in that clone after the commit gave SIGNOFF PASS again with the `record` check passing 19 of 19 at both levels (30 and 31 checks passed).
-So no single uninterrupted clean-checkout run exists of the final commit, and the figures below name the run that made them.
-Release 2.1's own work order (spare cells and port loads, below) is otherwise where it stood: its release run, per-output bus table and the kit's extra DRC rules on a final chip GDS are still to come.
+`make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit 770810e rebuilt both levels, ran the sign-off command, every project check and the hand-off, and gave SIGNOFF PASS for `blr_core` (setup +0.395 ns, hold +0.067 ns, 14.20 mW) and `blr_chip` (setup +0.819 ns, hold +0.439 ns) in 1 hour 46 minutes, with the checkout left unchanged.
+`signoff run --release` then passed on both levels in the same clone, and the kit's whole DRC deck gave the chip GDS the same rules and marker counts as releases 1.0 and 2.0.
+Release 2.1's own work order (spare cells and port loads, below) is otherwise where it stood: its per-output bus table is still to come, and the build does not keep release 2.0's setup and chip hold margins (Open).
 
 Release 2.1 keeps release 2.0's function, outline, pins, macro places, pad ring, grid and clock plan, adds 495 spare cells in 49 groups so that a later fix can be made in the metal layers alone, and takes the block's port loads and drivers from the chip instead of a flat 0.1 pF and `sg13g2_buf_2` (records blr_core_spares_1, blr_core_ports_1 and release_2_1).
 Its first full build failed sign-off on one hold path of 1.8 ps in the block; the release build of the fixes passed the block's timing but failed its clock slew limit at four SPI registers, and gave the chip +0.959 ns of setup against release 2.0's +1.087 ns, because the bus trail overshoots its bound in coarse delay steps.
@@ -63,7 +61,7 @@ The parts of the window were measured with `make power-windows` on the third pow
 
 Open:
 
-- One uninterrupted `make signoff` from a clean checkout of the final commit, which should now leave the checkout unchanged, and `signoff run --release` on both levels, have not been run for the current build. Release 2.1's per-output bus table and the kit's extra DRC rules on a final chip GDS are still to come.
+- Release 2.1's per-output table of bus hold and setup at the block and the chip, split into budget, load and chip wire and pad, has not been written.
 - The ECO stage lands the luminance outputs at 1.57 to 1.68 ns behind `lum_clk` at fast against its 1.57 ns bound, in coarse delay steps, which leaves the block +0.395 ns of setup at `lum_data[13]` and the chip +0.819 ns, below release 2.0's +0.783 and +1.087 ns. Both pass sign-off; finer trims were not tried.
 - The zone FIFO pointers are cleared asynchronously by the zone soft reset in both domains, and their synchronizers sit under the same reset; the margin between the two reset trees is argued in the plan, not timed, since the timing checks leave clear arcs out.
 - Mutant 112 of `blr_core`'s control draw (`u_csr.tap_req` stuck at 1) survives: it repeats the last tap memory access in free cycles, which changes no value at the ports (record blr_core_resets_1).
@@ -74,7 +72,7 @@ Open:
 
 ## Targets
 
-Figures of the current build come from the run of record blr_core_resets_1 (commit 674c08f on the block build of 2068788): the whole `signoff run` of each level with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run. Release 2.0's figures, the signed-off release before it, are given in parentheses.
+Figures of the current build come from the clean-checkout run of record blr_core_resets_1 (commit 770810e): the whole `signoff run` of each level with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run. Release 2.0's figures, the signed-off release before it, are given in parentheses.
 
 | target | requirement | measured, current build (release 2.0) | run |
 | --- | --- | --- | --- |
@@ -91,7 +89,7 @@ Figures of the current build come from the run of record blr_core_resets_1 (comm
 | edges | TCON south and south end of east, zone north, SPI, reset and test west, supplies on all four | as required, with the east edge full of luminance pads and I/O supply pads; switching estimate 0.18 V worst pad against 0.33 V | Trevally-BLR pad ring, `make sso` |
 | size | about 31,000 cells, lanes 6 to 10 | 30,795 cells at synthesis with 8 lanes; 519,299 um2 of cells routed, spares included (510,893 um2); the bench's reset tests also pass with 6 lanes | sign-off, `make bench-lanes6` |
 | layers | signals on Metal1 to Metal5 | 0 um of signal wire on TopMetal1 and TopMetal2 at both levels | sign-off |
-| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density Activ 36.09%, GatPoly 18.66%, Metal5 57.52% (maximum 60%, aim 58%; 57.87%); the kit's extra rules were not run on this GDS (release 2.0 and release 2.1's first build: the same rules and counts as release 1.0, markers inside kit cells) | sign-off |
+| layout rules | IHP deck, no waiver | block and chip DRC and LVS pass; chip density Activ 36.09%, GatPoly 18.66%, Metal5 57.52% (maximum 60%, aim 58%; 57.87%); the kit's extra rules give the same rules and counts as release 1.0, whose markers lie inside kit cells | sign-off, `run_drc.py` |
 | port timing at the pads | line and frame start 4.5 ns in, luminance 4.0 ns out, zone 10 ns in, SPI 20 ns in and out | every budget met at slow and fast in both modes, flat on both final netlists and parasitics (47 checks); luminance data changes 0.966 ns after `lum_clk` at the earliest (0.953 ns); figures in the board timing sheet | `make flat-timing`, `make check-board-timing` |
 
 Figures that rest on the SRAMs' Liberty views are estimates of the kit's models, which the project has not characterized.
