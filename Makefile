@@ -174,7 +174,8 @@ early-chip: $(CHIP_NETLIST)
 
 # CI
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-test function-core function-chip bench-lanes6 ci-place early-core early-chip ci-scan check-xreset
+CI_STEPS := model-test function-core function-chip bench-lanes6 ci-place early-core early-chip ci-scan check-xreset \
+  antenna-self-test
 
 # Scan shift on the database that CI places, where the chains are already stitched
 .PHONY: ci-scan
@@ -227,7 +228,8 @@ signoff-chip: release-chip signoff-core
 
 signoff-scripts: signoff-chip
 	$(MAKE) --no-print-directory -j 1 -k check-scan check-xreset bench-lanes6 check-insertion check-insertion-chip \
-	  check-utilization check-spares check-tm2 sso flat-timing check-board-timing SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
+	  check-utilization check-spares check-tm2 sso flat-timing check-board-timing check-antenna-gds \
+	  SCAN_ODB=$(FLOW_RESULTS)/6_final.odb \
 	  INSERTION_SPEF=$(FLOW_RESULTS)/6_final.spef || echo checks >> $(SIGNOFF_FAILED)
 
 # PARTS OF THE FLOW BY LEVEL AND CHECK

@@ -251,6 +251,11 @@ Checks
 * The placement check reads both mode constraints on the placed block and fails on any warning while they are read, an unclocked register or unconstrained endpoint, an illegal or overlapping SRAM, and a supply pin that is not on the grid.
 * The floorplan check holds the block to the floorplan above: utilization, halos, SRAM stacks and orientations, pin sides and layers, routing layers, the flow settings for the tree and fill, and the scan chains.
 
+``make check-antenna-gds`` checks antennas on the GDS of the block and of the chip, with the gates and wire inside the SRAMs and pads, which the sign-off command's antenna check (``check_antennas`` on the LEF views) does not see.
+It runs a copy of the kit's antenna deck, written into the build folder at run time, in which a driver's or a diode's diffusion counts for a layer only where the layers up to that one already join it to the gate; the kit's own deck counts it even where only a higher metal joins it.
+Every marker fails the check, and so does a copy that cannot be made because the kit's deck has changed.
+The copy first runs on three small layouts of its own, a gate under a Metal3 plate at a ratio of 400 with no diode, with a diode joined on Metal1 and with one joined only by Metal4, and must fail the first and the last.
+
 ``make stage-report REPORT_ODB=4_cts.odb`` reads timing and clock arrivals of a stage with one corner loaded, for each of slow and fast.
 ``make flow-abstract`` writes the LEF and one Liberty view for each of the slow, typical and fast corners under ``build/blr_core/views``, each in a session with only that corner loaded and from the functional SDC without a driving cell on the clock ports.
 

@@ -543,7 +543,7 @@ What the views do not cover
 
 * The SRAM timing in all views rests on the kit's Liberty models, which the project has not characterized. The kit's fast SRAM model is at -55 C, against -40 C for the standard cells.
 * The Liberty views are abstracts of the final block, written at all three corners from the flow's extraction with one nominal RC corner, not from the sign-off extraction. They hold functional arcs only, with no shift or capture timing, no paths inside the block and no power data.
-* The LEF antenna areas sum the gate and diffusion area that the net of each pin reaches and give it on Metal1. The stricter check of the chip GDS (record blr_chip antennas on the GDS) is not part of any view.
+* The LEF antenna areas sum the gate and diffusion area that the net of each pin reaches and give it on Metal1. The stricter antenna check of the GDS (``make check-antenna-gds``, which also sees the gates and wire inside the SRAMs and pads) is not part of any view.
 * The block budgets assume the ``blr_chip`` pads (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA``) and its short wires, and the switching estimate covers only that pad ring.
 * Power is recorded for one workload at the typical corner. The chip's drop estimate spreads the block's current over its pins, and current density in the chip's stubs and ring was not checked.
 * The block GDS holds the kit's SRAM layout as the kit delivers it, with its bit-cell kit cells (``RM_IHPSG13_1P_BITKIT_*``) empty.

@@ -8,6 +8,8 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 `blr_core` routed (build of the reset repairs, `make layout-image REPORT_ODB=6_final.odb`): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
+**The current build has antenna faults on its GDS that sign-off does not see** (three nets up to 237.5 against 200, `make check-antenna-gds`, record blr_core_antenna_1); the repair is not yet built.
+
 **The current build carries three reset repairs on the release 2.1 base, and `signoff` gave it SIGNOFF PASS at both levels from a clean checkout.**
 A frame that `rst_n` cuts while `spi_cs_n` stays low no longer goes on as a new command, `FIELD_CYCLES` keeps its field's count through a zone soft reset in the engine run, and an engine soft reset clears the luminance outputs at a clock edge instead of through the engine's reset tree (record blr_core_resets_1, Trevally-BLR design review rows F1 to F3).
 The repairs change the SPI slave, the registers, the zone writer and the output registers, and the build also moves clock sinks that sit across an SRAM from their leaf, after the release build of release 2.1 failed the block's clock slew limit at four SPI registers.
@@ -61,6 +63,7 @@ The parts of the window were measured with `make power-windows` on the third pow
 
 Open:
 
+- Antennas on the GDS: `make check-antenna-gds`, a stricter copy of the kit's antenna deck that also sees the gates and wire inside the SRAMs, finds three nets of the current build over the limit of 200 (an SRAM address net at 237.5, two logic nets at 200.6 and 203.8), all of which the sign-off command's antenna check passes, so `make signoff` now fails at its project checks. Diodes at every SRAM input removed the SRAM net but broke NW.b in the halos and left one reset net at 264 on Metal2, and are not adopted (record blr_core_antenna_1).
 - Release 2.1's per-output table of bus hold and setup at the block and the chip, split into budget, load and chip wire and pad, has not been written.
 - The ECO stage lands the luminance outputs at 1.57 to 1.68 ns behind `lum_clk` at fast against its 1.57 ns bound, in coarse delay steps, which leaves the block +0.395 ns of setup at `lum_data[13]` and the chip +0.819 ns, below release 2.0's +0.783 and +1.087 ns. Both pass sign-off; finer trims were not tried.
 - The zone FIFO pointers are cleared asynchronously by the zone soft reset in both domains, and their synchronizers sit under the same reset; the margin between the two reset trees is argued in the plan, not timed, since the timing checks leave clear arcs out.
@@ -123,7 +126,7 @@ The sign-off command's `lock` check compares a checkout with the locked bench, c
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model's checks, the sign-off command's function checks on both levels (lock, design, bench, and mutants on `blr_core`), the reset tests on `blr_core` with six lanes, the `blr_core` flow through global placement with the placement and floorplan checks, and the early constraint runs of both levels.
+The test command is `bash .ci/run`, which runs `make ci`: the model's checks, the sign-off command's function checks on both levels (lock, design, bench, and mutants on `blr_core`), the reset tests on `blr_core` with six lanes, the `blr_core` flow through global placement with the placement and floorplan checks, the early constraint runs of both levels, and the self-test of the GDS antenna check.
 
 | target | does |
 | --- | --- |
@@ -134,7 +137,8 @@ The test command is `bash .ci/run`, which runs `make ci`: the model's checks, th
 | `make early-core`, `make early-chip` | `signoff run --early` on the placed block and on the chip netlist |
 | `make flow-final`, `make flow-route-eco`, `make flow-abstract` | the block to GDS, its one ECO stage on the routed block, and its LEF and Liberty views |
 | `make chip-gds` | the chip's pad ring, routing, seal ring and fill around the block |
-| `make check-scan`, `check-xreset`, `bench-lanes6`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-spares`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing` | the project's own checks |
+| `make check-scan`, `check-xreset`, `bench-lanes6`, `check-insertion`, `check-insertion-chip`, `check-utilization`, `check-spares`, `check-tm2`, `sso`, `flat-timing`, `check-board-timing`, `check-antenna-gds` | the project's own checks |
+| `make check-antenna-gds` | antennas on the block's and the chip's GDS with a stricter copy of the kit's deck, made at run time, which counts a diode or driver for a layer only where the layers up to it join it to the gate; first on three small layouts, two of which it must fail. It stands in for the part of antenna checking that the sign-off command's `check_antennas` on LEF views cannot see, inside the SRAMs and pads |
 | `make check-spares`, `make spare-list` | the spare cells of the final block against their plan (first on a copy with one spare removed, where it must fail), and their list |
 | `make port-loads` | writes `constraints/blr_core_ports.tcl` from a chip sign-off run's extraction |
 | `make clock-power REPORT_ODB=4_cts.odb` | power of the tree database on the workload's activity, with the spares' share |
