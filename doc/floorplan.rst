@@ -44,6 +44,7 @@ Every SRAM has a hard placement blockage 40 um beyond its outline as its halo, s
 Narrower halos between stacked SRAMs have overflowed in global routing on this kit.
 The halos are made after the flow's macro placer, which otherwise counts each SRAM twice (inside its blockage) and stops with MPL-0065.
 The 40 um between each stack and the core edge lies inside the halos, so the wires to the east luminance pins pass beside the partial-sum stack.
+After global routing, the three rows of each halo next to the SRAM's pin edge are cut around the SRAM input diodes (Repairs), so that only those diodes stand in a halo.
 
 Pins
 ----
@@ -212,6 +213,8 @@ After global routing (``grt_post.tcl``) the repairs run once more on the global 
 * SRAM read data nets above 40 fF and SRAM inputs slower than 0.3 ns get a buffer at the macro pin, against limits of 64 fF and 0.38 ns.
 * ``repair_design`` repairs slew and capacitance with margins of 25%, because sign-off extraction reads slews up to 11% above the flow's and detailed routing adds detours.
 * ``repair_timing`` repairs hold in func and in the shift mode with ``scan_en`` free, at twice the 0.05 ns margin, since a new route moves hold slack by up to 0.06 ns.
+* Every SRAM input on a signal or clock net, 1,544 in all, gets an ``sg13g2_antennanp`` in one of the three rows next to the macro's pin edge, straight across from its pin where the row is free, and every gate that an SRAM output drives gets one beside it (``sram_diodes.tcl``), once the repairs above have put their buffers at the SRAM pins. ``check_antennas`` takes an SRAM pin as the area that the macro's LEF gives there and does not see the gates and wire inside the macro, where the LEF puts up to 70 of the limit of 200 (``ANTENNAMAXAREACAR`` of ``A_ADDR[5]``). The repair after global routing can therefore pass a net that breaks the rule on the GDS. The route meets the diode on the pin's own layer, which protects such a net whatever its length.
+* The halo blockage in those three rows is cut into pieces around the input diodes, which are ``FIRM``, since the detailed placer counts a cell inside a blockage as off its rows. The halo has no fill cells and a diode's NWell reaches 0.24 um past its sides, so two diodes in rows that share an NWell stand within one site of each other or at least three sites apart. Two sites would leave 0.48 um of NWell spacing against the 0.62 um rule.
 * ``repair_antennas`` works 20% under the limit, after every input port has an ``sg13g2_antennanp`` at the core edge next to its pin (``port_diodes.tcl``, before global routing). The abstract LEF reports the gate and diffusion area that each pin reaches, so the chip's antenna check has data for the pad nets.
 
 Decap cells (``sg13g2_decap_8`` and ``_4``) take every gap in the rows that they fit just before detailed routing (``drt_pre.tcl``), since placed later as fill they break the Metal1 spacing rules.
@@ -226,9 +229,9 @@ One ECO stage on the routed block (``make flow-route-eco``) takes on what is lef
 #. Hold is repaired in both modes with a margin of 0.08 ns.
 #. Every luminance output must trail ``lum_clk`` by 1.57 ns at the fast corner on this extraction, with the chip's port loads, which keeps the chip's trail at release 2.0's (record blr_core_ports_1). An output short of that gets ``sg13g2_dlygate4sd1_1`` cells in front of its port buffer. One that trails by more takes, one step at a time, the smaller delay cell or larger port buffer that leaves it least above the bound, since the tree step's delay cells come in steps of 0.25 ns at the fast corner and each 0.1 ns of excess trail costs about 0.26 ns of setup at the slow corner. Every port buffer of the bus is made at least an ``sg13g2_buf_2`` first, because the pad's delay grows with the slew at its input, which the block's port load does not model: in the first build of release 2.1, without this floor, outputs behind an ``sg13g2_buf_1`` lost 0.06 to 0.08 ns more setup from the block to the chip than the others. The bus cells and nets are then left out of the rest of the stage's repairs.
 #. After the late repair on placement estimates, and after each fanout round below, the stage reads its SPEF again and repairs hold in both modes once more, because that repair can size up a register (record release_2_1).
-#. Only new and resized cells are placed. The fill and decap cells come back wherever they still fit, and plain fill cells take the rest of the gaps.
+#. Each SRAM diode goes back to its pin's or its gate's net where a repair buffer now stands at an SRAM pin, and a new gate behind an SRAM output gets a diode of its own. Only new and resized cells are placed. The fill and decap cells come back wherever they still fit, and plain fill cells take the rest of the gaps.
 #. Only the nets whose pins changed or whose cells moved are routed again. The non-default rules of the clock nets are lifted during that route, because the router reads the routed clock wires back without their tapers and holds their pin vias to the doubled spacing, and the kept clock wires are put back afterwards.
-#. The antenna repair of that route puts a diode beside each gate input of a long net, and a diode is a load. Any net that this pushes over a fanout of 8 (in the first build, the enables of the gate clones) is split and routed again, twice at most.
+#. The antenna repair of that route works 10% under the limit, five rounds at most, because the GDS check below measures a little more metal than ``check_antennas`` on the same wire (200.6 against 199.6 on one net, record blr_core_antenna_1). It puts a diode beside each gate input of a long net, and a diode is a load. Any net that this pushes over a fanout of 8 (in the first build, the enables of the gate clones) is split and routed again, twice at most.
 #. A digest of every net's wire before and after lists any net whose wire changed without being touched.
 
 Release 1.1 added ``LUM_FORCE`` as a functional ECO on the routed block of release 1.0 (record blr_core_eco_force_1), with its own stage, patches and configurations, which stay at release 1.1's commit.
@@ -238,7 +241,7 @@ Routing
 -------
 
 * Global routing leaves Metal2 65% and Metal3 50% of their tracks, Metal4 and Metal5 85%, on the cells' own track grid.
-* Antennas are repaired after global routing with a ratio margin of 20% and diodes (``sg13g2_antennanp``), and again after detailed routing by the flow. A few nets still route longer than their guides and need that second round.
+* Antennas are repaired after global routing with a ratio margin of 20% and diodes (``sg13g2_antennanp``), again after detailed routing by the flow, and in the ECO stage with a margin of 10%. A few nets still route longer than their guides and need the later rounds.
 * Fill cells after routing are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only. Decaps go in before detailed routing, as above.
 * Metal fill on Metal2 to Metal5 follows the project's rules (``flow/blr_core/fill.json``), with shapes down to 1.6 x 1.0 um besides the kit's 5 x 2 um, so that the chip's 800 um windows over the block reach 25% coverage on each layer. Metal5 fill also covers the SRAMs, which use Metal4 and below.
 * Metal5 fill keeps 0.8 um from other fill, where the lower layers keep 0.5 um, so that the chip stays two points under the 60% Metal5 maximum (record blr_chip_metal5_1). Release 1.1 took 0.7 um for its ECO only, and release 2.0 made it the block's own setting. Release 2.1 widened it to 0.8 um after its first build, which routes 13% less wire on Metal5 than release 2.0 and so leaves more room for fill, gave the chip 58.39%.

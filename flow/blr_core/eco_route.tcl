@@ -56,12 +56,13 @@ proc eco_route {block nets} {
   }
 
   # DETAILED ROUTE
-  # Antennas are repaired as in the flow's routing step, while the rules are
-  # still lifted.
+  # Antennas are repaired while the rules are still lifted, 10% under the
+  # limit. The GDS check measures a little more than check_antennas on the
+  # same wire (200.6 against 199.6 on one net), and a repair without margin
+  # left three nets between 200.4 and 203.8 on it.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
   set iterations 0
-  while {[check_antennas] && $iterations < 3} {
-    repair_antennas
+  while {$iterations < 5 && [repair_antennas sg13g2_antennanp -ratio_margin 10]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
     incr iterations
   }

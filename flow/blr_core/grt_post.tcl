@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 source $::env(BLOCK_DIR)/electrical.tcl
+source $::env(BLOCK_DIR)/sram_diodes.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
 
@@ -22,6 +23,10 @@ repair_design -slew_margin 25 -cap_margin 25 -verbose
 set hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_shift_hold $hold_margin
+
+# SRAM DIODES
+# Once the repairs above have put their buffers at the SRAM pins.
+sram_diodes $block
 
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(TIMING_SDC_FILE)
 source $::env(BLOCK_DIR)/electrical.tcl
+source $::env(BLOCK_DIR)/sram_diodes.tcl
 source $::env(BLOCK_DIR)/eco_steps.tcl
 source $::env(BLOCK_DIR)/eco_route.tcl
 source $::env(BLOCK_DIR)/wire_digest.tcl
@@ -157,9 +158,12 @@ repair_timing -hold -hold_margin $eco_hold_margin -verbose
 repair_shift_hold $eco_hold_margin
 
 # LEGALIZATION AND ROUTING
-# Only new and resized cells move, the decaps go back wherever they still
-# fit, and only the nets whose pins changed or moved are routed again. The
-# plain fill cells stay out until the antenna repair has placed its diodes.
+# The SRAM diodes go back to their pins' and gates' nets where a buffer now
+# stands at an SRAM pin. Only new and resized cells move, the decaps go back
+# wherever they still fit, and only the nets whose pins changed or moved are
+# routed again. The plain fill cells stay out until the antenna repair has
+# placed its diodes.
+sram_diodes $block
 legalize $block $masters
 restore_filler_cells $block $fillers
 set touched [touched_nets $block $before]
@@ -210,6 +214,7 @@ for {set round 1} {$round <= 2} {incr round} {
   read_spef $::env(RESULTS_DIR)/5_route_eco.spef
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
   repair_shift_hold $eco_hold_margin
+  sram_diodes $block
   legalize $block $masters
   restore_filler_cells $block $fillers
   set again [touched_nets $block $state]
