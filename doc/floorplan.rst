@@ -144,6 +144,7 @@ Groups keep 15 um from the core edge and stay out of the halos and out of the mo
 The standard cell area is split by the halos into the lane region, four bank channels, the north strip and the two regions beside the field buffer, and each needs its own groups, so the cover takes 43 common groups where an open area of the same size would take about 25.
 That gives 49 groups and 495 cells, 1.6% of the 30,710 cells of synthesis against the usual 1%, and 55 spare flops.
 We keep the 150 um rather than fewer groups, because the channels and strips are where a fix would otherwise need the longest new wires.
+The spare check holds every placed logic cell to that reach. Antenna diodes are left out, because they carry no function for a fix to change, and the SRAM input diodes stand in the halos, up to 171.4 um from a group (record blr_core_antenna_1).
 
 Every spare is placed ``FIXED``.
 Gates, tie cells and tie nets are also ``dont_touch``, so no repair, resize, buffering or ECO step changes them.
@@ -229,9 +230,11 @@ One ECO stage on the routed block (``make flow-route-eco``) takes on what is lef
 #. Hold is repaired in both modes with a margin of 0.08 ns.
 #. Every luminance output must trail ``lum_clk`` by 1.57 ns at the fast corner on this extraction, with the chip's port loads, which keeps the chip's trail at release 2.0's (record blr_core_ports_1). An output short of that gets ``sg13g2_dlygate4sd1_1`` cells in front of its port buffer. One that trails by more takes, one step at a time, the smaller delay cell or larger port buffer that leaves it least above the bound, since the tree step's delay cells come in steps of 0.25 ns at the fast corner and each 0.1 ns of excess trail costs about 0.26 ns of setup at the slow corner. Every port buffer of the bus is made at least an ``sg13g2_buf_2`` first, because the pad's delay grows with the slew at its input, which the block's port load does not model: in the first build of release 2.1, without this floor, outputs behind an ``sg13g2_buf_1`` lost 0.06 to 0.08 ns more setup from the block to the chip than the others. The bus cells and nets are then left out of the rest of the stage's repairs.
 #. After the late repair on placement estimates, and after each fanout round below, the stage reads its SPEF again and repairs hold in both modes once more, because that repair can size up a register (record release_2_1).
-#. Each SRAM diode goes back to its pin's or its gate's net where a repair buffer now stands at an SRAM pin, and a new gate behind an SRAM output gets a diode of its own. Only new and resized cells are placed. The fill and decap cells come back wherever they still fit, and plain fill cells take the rest of the gaps.
+#. Each SRAM diode goes back to its pin's or its gate's net where a repair buffer now stands at an SRAM pin, and a new gate behind an SRAM output gets a diode of its own.
+#. Every standard-cell input that ``check_antennas`` puts above 90% of its limit on a layer that joins no diffusion yet gets a diode beside it (``margin_diodes.tcl``), and its net is routed again. The flow's repair after detailed routing works to the limit itself, and the GDS check below reads a little more on the same wire (200.6 against 199.6 on one gate, record blr_core_antenna_1). An SRAM pin above 90% is only listed in the log, since its halo has no room beside it.
+#. Only new and resized cells are placed. The fill and decap cells come back wherever they still fit, and plain fill cells take the rest of the gaps.
 #. Only the nets whose pins changed or whose cells moved are routed again. The non-default rules of the clock nets are lifted during that route, because the router reads the routed clock wires back without their tapers and holds their pin vias to the doubled spacing, and the kept clock wires are put back afterwards.
-#. The antenna repair of that route works 10% under the limit, five rounds at most, because the GDS check below measures a little more metal than ``check_antennas`` on the same wire (200.6 against 199.6 on one net, record blr_core_antenna_1). It puts a diode beside each gate input of a long net, and a diode is a load. Any net that this pushes over a fanout of 8 (in the first build, the enables of the gate clones) is split and routed again, twice at most.
+#. The antenna repair of that route, five rounds at most, puts a diode beside each gate input of a long net, and a diode is a load. Any net that this pushes over a fanout of 8 (in the first build, the enables of the gate clones) is split and routed again, twice at most.
 #. A digest of every net's wire before and after lists any net whose wire changed without being touched.
 
 Release 1.1 added ``LUM_FORCE`` as a functional ECO on the routed block of release 1.0 (record blr_core_eco_force_1), with its own stage, patches and configurations, which stay at release 1.1's commit.
@@ -241,7 +244,7 @@ Routing
 -------
 
 * Global routing leaves Metal2 65% and Metal3 50% of their tracks, Metal4 and Metal5 85%, on the cells' own track grid.
-* Antennas are repaired after global routing with a ratio margin of 20% and diodes (``sg13g2_antennanp``), again after detailed routing by the flow, and in the ECO stage with a margin of 10%. A few nets still route longer than their guides and need the later rounds.
+* Antennas are repaired after global routing with a ratio margin of 20% and diodes (``sg13g2_antennanp``), again after detailed routing by the flow, and in the ECO stage, which first gives a diode to every gate input above 90% of its limit. A few nets still route longer than their guides and need the later rounds.
 * Fill cells after routing are ``sg13g2_fill_1`` and ``sg13g2_fill_2`` only. Decaps go in before detailed routing, as above.
 * Metal fill on Metal2 to Metal5 follows the project's rules (``flow/blr_core/fill.json``), with shapes down to 1.6 x 1.0 um besides the kit's 5 x 2 um, so that the chip's 800 um windows over the block reach 25% coverage on each layer. Metal5 fill also covers the SRAMs, which use Metal4 and below.
 * Metal5 fill keeps 0.8 um from other fill, where the lower layers keep 0.5 um, so that the chip stays two points under the 60% Metal5 maximum (record blr_chip_metal5_1). Release 1.1 took 0.7 um for its ECO only, and release 2.0 made it the block's own setting. Release 2.1 widened it to 0.8 um after its first build, which routes 13% less wire on Metal5 than release 2.0 and so leaves more room for fill, gave the chip 58.39%.

@@ -495,6 +495,8 @@ set status [catch {
 
   # SPREAD
   # Fill and decap cells are left out, the SRAMs and unplaced cells too.
+  # Antenna diodes carry no function for a fix to change, and the SRAM
+  # diodes stand in the halos, outside the rows that the cover reaches.
   set centres [dict create]
   foreach group $group_names {
     set x0 1e18
@@ -517,7 +519,7 @@ set status [catch {
   set spread_failed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] == "CORE_ANTENNACELL" || ![$inst isPlaced]
         || [string match "spare_*" [$inst getName]] || [string match "sg13g2_decap_*" [$master getName]]
         || [string match "sg13g2_fill_*" [$master getName]]} {
       continue

@@ -56,13 +56,13 @@ proc eco_route {block nets} {
   }
 
   # DETAILED ROUTE
-  # Antennas are repaired while the rules are still lifted, 10% under the
-  # limit. The GDS check measures a little more than check_antennas on the
-  # same wire (200.6 against 199.6 on one net), and a repair without margin
-  # left three nets between 200.4 and 203.8 on it.
+  # Antennas are repaired as in the flow's routing step, while the rules are
+  # still lifted, five rounds at most, since three have left a net over the
+  # limit.
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
   set iterations 0
-  while {$iterations < 5 && [repair_antennas sg13g2_antennanp -ratio_margin 10]} {
+  while {[check_antennas] && $iterations < 5} {
+    repair_antennas sg13g2_antennanp
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
     incr iterations
   }

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(TIMING_SDC_FILE)
 source $::env(BLOCK_DIR)/electrical.tcl
 source $::env(BLOCK_DIR)/sram_diodes.tcl
+source $::env(BLOCK_DIR)/margin_diodes.tcl
 source $::env(BLOCK_DIR)/eco_steps.tcl
 source $::env(BLOCK_DIR)/eco_route.tcl
 source $::env(BLOCK_DIR)/wire_digest.tcl
@@ -159,11 +160,13 @@ repair_shift_hold $eco_hold_margin
 
 # LEGALIZATION AND ROUTING
 # The SRAM diodes go back to their pins' and gates' nets where a buffer now
-# stands at an SRAM pin. Only new and resized cells move, the decaps go back
+# stands at an SRAM pin, and every gate input near its antenna limit gets a
+# diode beside it. Only new and resized cells move, the decaps go back
 # wherever they still fit, and only the nets whose pins changed or moved are
 # routed again. The plain fill cells stay out until the antenna repair has
 # placed its diodes.
 sram_diodes $block
+margin_diodes $block $::env(REPORTS_DIR)/eco_margin_antennas.log
 legalize $block $masters
 restore_filler_cells $block $fillers
 set touched [touched_nets $block $before]
