@@ -528,3 +528,23 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - 0
      - 519,299
      - ``blr_core_resets_1.rst``
+   * - antenna 1, SRAM diodes (clean clone of 9eef6fa)
+     - ``blr_core``, ``blr_chip``
+     - SIGNOFF PASS at both levels; project checks failed: GDS antenna check (two nets at 200.6 and 203.8 at both levels), spare spread (84 SRAM diodes in the halos) and the board timing sheet
+     - +0.406 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 0
+     - 0
+     - 529,476
+     - ``blr_core_antenna_1.rst``
+   * - antenna 2, margin diodes (4b65a80, ECO stage onward on antenna 1's detailed route)
+     - ``blr_core``, ``blr_chip``
+     - SIGNOFF PASS at both levels, chip setup +0.810 ns and hold +0.473 ns; GDS antenna check 0 markers on block and chip; every project check passed once the board timing sheet was written from the run
+     - +0.407 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - 529,705
+     - ``blr_core_antenna_1.rst``

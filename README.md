@@ -6,11 +6,15 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 
 ![blr_core routed](runs/blr_core_final.png)
 
-`blr_core` routed (build of the reset repairs, `make layout-image REPORT_ODB=6_final.odb`): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
+`blr_core` routed (build of commit 4b65a80, `make layout-image REPORT_ODB=6_final.odb`): zone banks west, partial-sum banks east, tap memory north, field buffer south, lanes between the stacks, interpolators and output registers beside and under the field buffer, pins facing their pads.
 
-**The current build has antenna faults on its GDS that sign-off does not see** (three nets up to 237.5 against 200, `make check-antenna-gds`, record blr_core_antenna_1); the repair is not yet built.
+**The current build passes the GDS antenna check at both levels, and sign-off at both levels.**
+`make check-antenna-gds` sees the gates and wire inside the SRAMs, which the sign-off command's antenna check does not, and found three nets over the limit of 200 in the build of the reset repairs (up to 237.5).
+Every SRAM input now has a diode in its halo, every gate that an SRAM output drives has one beside it, and the ECO stage puts one beside every gate input above 90% of its antenna limit (record blr_core_antenna_1).
+The build of commit 4b65a80 (ECO stage onward, on the detailed route of a clean-checkout build of 9eef6fa) has no marker on the block or the chip GDS and gave SIGNOFF PASS for `blr_core` (setup +0.407 ns, hold +0.062 ns, 14.21 mW) and `blr_chip` (setup +0.810 ns, hold +0.473 ns), with every project check passing. A clean-checkout `make signoff` of that commit has not been run.
 
-**The current build carries three reset repairs on the release 2.1 base, and `signoff` gave it SIGNOFF PASS at both levels from a clean checkout.**
+
+**The build before the antenna work carried three reset repairs on the release 2.1 base, and `signoff` gave it SIGNOFF PASS at both levels from a clean checkout.**
 A frame that `rst_n` cuts while `spi_cs_n` stays low no longer goes on as a new command, `FIELD_CYCLES` keeps its field's count through a zone soft reset in the engine run, and an engine soft reset clears the luminance outputs at a clock edge instead of through the engine's reset tree (record blr_core_resets_1, Trevally-BLR design review rows F1 to F3).
 The repairs change the SPI slave, the registers, the zone writer and the output registers, and the build also moves clock sinks that sit across an SRAM from their leaf, after the release build of release 2.1 failed the block's clock slew limit at four SPI registers.
 `make signoff SIGNOFF_RECORD=--record` from a clean checkout of commit 770810e rebuilt both levels, ran the sign-off command, every project check and the hand-off, and gave SIGNOFF PASS for `blr_core` (setup +0.395 ns, hold +0.067 ns, 14.20 mW) and `blr_chip` (setup +0.819 ns, hold +0.439 ns) in 1 hour 46 minutes, with the checkout left unchanged.
@@ -63,9 +67,9 @@ The parts of the window were measured with `make power-windows` on the third pow
 
 Open:
 
-- Antennas on the GDS: `make check-antenna-gds`, a stricter copy of the kit's antenna deck that also sees the gates and wire inside the SRAMs, finds three nets of the current build over the limit of 200 (an SRAM address net at 237.5, two logic nets at 200.6 and 203.8), all of which the sign-off command's antenna check passes, so `make signoff` now fails at its project checks. Diodes at every SRAM input removed the SRAM net but broke NW.b in the halos and left one reset net at 264 on Metal2, and are not adopted (record blr_core_antenna_1).
+- Antennas on the GDS: nothing in the flow makes the router join an SRAM input diode on Metal2 or Metal3. In the clean build of 9eef6fa, `psum_bank2/u_macro/A_MEN` reached 213.7 on Metal3 before the ECO stage because its diode was joined only through Metal4, and the ECO stage's new route of that net cleared it. The ECO stage lists an SRAM pin above 90% of its limit but adds nothing there. The chip has no diodes of its own at the pads (record blr_core_antenna_1).
 - Release 2.1's per-output table of bus hold and setup at the block and the chip, split into budget, load and chip wire and pad, has not been written.
-- The ECO stage lands the luminance outputs at 1.57 to 1.68 ns behind `lum_clk` at fast against its 1.57 ns bound, in coarse delay steps, which leaves the block +0.395 ns of setup at `lum_data[13]` and the chip +0.819 ns, below release 2.0's +0.783 and +1.087 ns. Both pass sign-off; finer trims were not tried.
+- The ECO stage lands the luminance outputs at 1.57 to 1.68 ns behind `lum_clk` at fast against its 1.57 ns bound, in coarse delay steps, which leaves the block +0.407 ns of setup at `lum_valid` and the chip +0.810 ns in the build of 4b65a80, below release 2.0's +0.783 and +1.087 ns. Both pass sign-off; finer trims were not tried.
 - The zone FIFO pointers are cleared asynchronously by the zone soft reset in both domains, and their synchronizers sit under the same reset; the margin between the two reset trees is argued in the plan, not timed, since the timing checks leave clear arcs out.
 - Mutant 112 of `blr_core`'s control draw (`u_csr.tap_req` stuck at 1) survives: it repeats the last tap memory access in free cycles, which changes no value at the ports (record blr_core_resets_1).
 - The spare flops are fixed but not `dont_touch`, because their scan inputs share nets with the design and the resizer will not buffer a net with a `dont_touch` load (RSZ-3006). The spare check compares their masters and places in the final database.
@@ -75,7 +79,7 @@ Open:
 
 ## Targets
 
-Figures of the current build come from the clean-checkout run of record blr_core_resets_1 (commit 770810e): the whole `signoff run` of each level with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run. Release 2.0's figures, the signed-off release before it, are given in parentheses.
+Figures below come from the clean-checkout run of record blr_core_resets_1 (commit 770810e), the build before the antenna diodes: the whole `signoff run` of each level with extracted parasitics, one session per mode and corner and 5% derates, and the project's checks in the same run. Release 2.0's figures, the signed-off release before it, are given in parentheses. The build of 4b65a80 with the diodes gave block setup +0.407 ns, hold +0.062 ns and 14.21 mW, and chip setup +0.810 ns and hold +0.473 ns (record blr_core_antenna_1); its other figures are in `runs/signoff.csv` and were not copied into this table.
 
 | target | requirement | measured, current build (release 2.0) | run |
 | --- | --- | --- | --- |
