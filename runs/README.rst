@@ -540,7 +540,7 @@ Area is standard-cell area without the SRAMs (585,579 um2).
      - ``blr_core_antenna_1.rst``
    * - antenna 2, margin diodes (4b65a80, ECO stage onward on antenna 1's detailed route)
      - ``blr_core``, ``blr_chip``
-     - SIGNOFF PASS at both levels, chip setup +0.810 ns and hold +0.473 ns; GDS antenna check 0 markers on block and chip; every project check passed once the board timing sheet was written from the run
+     - SIGNOFF PASS at both levels, chip setup +0.810 ns and hold +0.473 ns; GDS antenna check 0 markers on block and chip; every project check and the hand-off passed once the board timing sheet was written from the run; ``signoff run --release`` passed both levels, ``record`` 19 of 19
      - +0.407 (sign-off)
      - 0
      - +0.062 (sign-off)

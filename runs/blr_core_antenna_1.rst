@@ -72,6 +72,8 @@ Runs
    SIGNOFF PASS blr_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS blr_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+``signoff run --release`` on the same build, after the figures were written, passed both levels with ``record`` at 19 of 19, and ``make handoff`` passed (14 of 14).
+
 The block has 2,110 diodes, 1,544 at SRAM inputs, 317 at SRAM loads, 34 from the margin step and 215 from the flow's repairs, and 10,406 um2 more cell area than the a00b34e build.
 Against the a00b34e build, block setup went from +0.395 to +0.407 ns and hold from +0.067 to +0.062 ns, and chip setup from +0.819 to +0.810 ns and hold from +0.439 to +0.473 ns.
 

@@ -11,7 +11,7 @@ The block `blr_core` holds all logic and ten SRAMs; the chip `blr_chip` adds the
 **The current build passes the GDS antenna check at both levels, and sign-off at both levels.**
 `make check-antenna-gds` sees the gates and wire inside the SRAMs, which the sign-off command's antenna check does not, and found three nets over the limit of 200 in the build of the reset repairs (up to 237.5).
 Every SRAM input now has a diode in its halo, every gate that an SRAM output drives has one beside it, and the ECO stage puts one beside every gate input above 90% of its antenna limit (record blr_core_antenna_1).
-The build of commit 4b65a80 (ECO stage onward, on the detailed route of a clean-checkout build of 9eef6fa) has no marker on the block or the chip GDS and gave SIGNOFF PASS for `blr_core` (setup +0.407 ns, hold +0.062 ns, 14.21 mW) and `blr_chip` (setup +0.810 ns, hold +0.473 ns), with every project check passing. A clean-checkout `make signoff` of that commit has not been run.
+The build of commit 4b65a80 (ECO stage onward, on the detailed route of a clean-checkout build of 9eef6fa) has no marker on the block or the chip GDS and gave SIGNOFF PASS for `blr_core` (setup +0.407 ns, hold +0.062 ns, 14.21 mW) and `blr_chip` (setup +0.810 ns, hold +0.473 ns), with every project check and the hand-off passing, and `signoff run --release` then passed both levels with the record check at 19 of 19. A clean-checkout `make signoff` of that commit has not been run.
 
 
 **The build before the antenna work carried three reset repairs on the release 2.1 base, and `signoff` gave it SIGNOFF PASS at both levels from a clean checkout.**
