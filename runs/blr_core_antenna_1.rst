@@ -31,7 +31,7 @@ Fix
 
 * ``sram_diodes.tcl`` (after the repairs of global routing, and again in the ECO stage) puts an ``sg13g2_antennanp`` beside every SRAM input on a signal or clock net, 1,544 in all, in the three halo rows at the pin edge, and one beside every gate that an SRAM output drives (317 in this build). The halo blockage in those rows is cut around the input diodes.
 * Diodes in rows that share an NWell stand within one site of each other or at least three sites apart. A diode's NWell reaches 0.24 um past its sides, so a gap of two sites leaves 0.48 um of NWell spacing against the 0.62 um of NW.b, and the halo has no fill to close it.
-* ``margin_diodes.tcl`` (ECO stage, before its route) reads ``check_antennas -verbose`` and puts a diode beside every standard-cell input above 90% of a gate-area limit, 34 in this build. ``repair_antennas -ratio_margin`` did not serve here: after detailed routing it found nothing at a margin of 10% on a database with a pin at 197.4, since it only takes the nets that the global router holds in the same session.
+* ``margin_diodes.tcl`` (ECO stage, before its route) reads ``check_antennas -verbose`` and puts a diode beside every standard-cell input above 90% of a gate-area limit, 34 in this build. ``repair_antennas -ratio_margin`` did not serve here: on the routed database of the 9eef6fa build, with the global routes read back from the guides, it found nothing at a margin of 10% although one pin stood at 197.4. The cause was not traced further.
 * The ECO stage's own antenna loop runs up to five rounds, against three before.
 * The spare check's spread rule leaves antenna diodes out. The SRAM input diodes stand in the halos, 150 to 171.4 um from a spare group in the clean build below, and a diode carries no function for a metal fix.
 

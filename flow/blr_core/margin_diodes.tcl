@@ -1,13 +1,14 @@
 # NEAR-LIMIT GATES
 # The antenna repair after detailed routing works to the limit itself, and
-# its ratio margin applies only to nets that the global router holds in the
-# same session. The GDS check reads a little more on the same wire than
-# check_antennas does (200.6 against 199.6 on one gate), and more again at an
-# SRAM pin, whose own wire check_antennas leaves out. Every standard-cell
-# input that a layer with no diffusion joined yet brings above 90% of its
-# limit therefore gets a diode beside it, placed by the caller's
-# legalization, so that its net is routed again with the diode. SRAM pins
-# above that are only listed, because their halo has no room beside them.
+# its ratio margin found nothing on a routed database with a pin at 197.4,
+# with the global routes read back from the guides. The GDS check reads a
+# little more on the same wire than check_antennas does (200.6 against 199.6
+# on one gate), and more again at an SRAM pin, whose own wire check_antennas
+# leaves out. Every standard-cell input that a layer with no diffusion joined
+# yet brings above 90% of its limit therefore gets a diode beside it, placed
+# by the caller's legalization, so that its net is routed again with the
+# diode. SRAM pins above that are only listed, because their halo has no
+# room beside them.
 proc margin_diodes {block report} {
   check_antennas -verbose -report_file $report
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
