@@ -214,7 +214,7 @@ After global routing (``grt_post.tcl``) the repairs run once more on the global 
 * SRAM read data nets above 40 fF and SRAM inputs slower than 0.3 ns get a buffer at the macro pin, against limits of 64 fF and 0.38 ns.
 * ``repair_design`` repairs slew and capacitance with margins of 25%, because sign-off extraction reads slews up to 11% above the flow's and detailed routing adds detours.
 * ``repair_timing`` repairs hold in func and in the shift mode with ``scan_en`` free, at twice the 0.05 ns margin, since a new route moves hold slack by up to 0.06 ns.
-* Every SRAM input on a signal or clock net, 1,544 in all, gets an ``sg13g2_antennanp`` in one of the three rows next to the macro's pin edge, straight across from its pin where the row is free, and every gate that an SRAM output drives gets one beside it (``sram_diodes.tcl``), once the repairs above have put their buffers at the SRAM pins. ``check_antennas`` takes an SRAM pin as the area that the macro's LEF gives there and does not see the gates and wire inside the macro, where the LEF puts up to 70 of the limit of 200 (``ANTENNAMAXAREACAR`` of ``A_ADDR[5]``). The repair after global routing can therefore pass a net that breaks the rule on the GDS. The route meets the diode on the pin's own layer, which protects such a net whatever its length.
+* Every SRAM input on a signal or clock net, 1,544 in all, gets an ``sg13g2_antennanp`` in one of the three rows next to the macro's pin edge, straight across from its pin where the row is free, and every gate that an SRAM output drives gets one beside it (``sram_diodes.tcl``), once the repairs above have put their buffers at the SRAM pins. ``check_antennas`` takes an SRAM pin as the area that the macro's LEF gives there and does not see the gates and wire inside the macro, where the LEF puts up to 70 of the limit of 200 (``ANTENNAMAXAREACAR`` of ``A_ADDR[5]``). The repair after global routing can therefore pass a net that breaks the rule on the GDS. A diode that the route meets on the pin's layer or the next one up protects such a net whatever its length. The router can still join a diode only through Metal4, which leaves the net as it was (record blr_core_antenna_1).
 * The halo blockage in those three rows is cut into pieces around the input diodes, which are ``FIRM``, since the detailed placer counts a cell inside a blockage as off its rows. The halo has no fill cells and a diode's NWell reaches 0.24 um past its sides, so two diodes in rows that share an NWell stand within one site of each other or at least three sites apart. Two sites would leave 0.48 um of NWell spacing against the 0.62 um rule.
 * ``repair_antennas`` works 20% under the limit, after every input port has an ``sg13g2_antennanp`` at the core edge next to its pin (``port_diodes.tcl``, before global routing). The abstract LEF reports the gate and diffusion area that each pin reaches, so the chip's antenna check has data for the pad nets.
 

@@ -6,8 +6,8 @@
 # only through the macro's own metal. So every SRAM input on a signal or
 # clock net gets a diode in a row next to the macro's pin edge, inside the
 # halo and straight across from its pin where the row is free, and every
-# gate that an SRAM output drives gets one beside it. The route then meets a
-# diode on the pin's own layer before it climbs, whatever its length.
+# gate that an SRAM output drives gets one beside it. The router can still
+# join a diode only through a higher metal, which leaves the net unguarded.
 #
 # Pins closer together than a diode's width take the next rows out, three
 # rows at most. The halo has no fill, and the NWell of a diode reaches 0.24 um
